@@ -5,9 +5,10 @@ SHELL := /bin/bash
 BUILD ?= build
 SEED ?= 1
 
-# The committed seed is the one whose image ships. Place and route, hold and
-# the I/O figures take SEED when it is given on the command line and the
-# committed seed otherwise, so that the testbench seed stays 1.
+# The committed seed is the one whose image ships. It is set before a
+# release's routes are run and is not moved for their result. Place and route,
+# hold and the I/O figures take SEED when it is given on the command line and
+# the committed seed otherwise, so that the testbench seed stays 1.
 COMMITTED_SEED ?= 1
 PNR_SEED := $(if $(filter command line,$(origin SEED)),$(SEED),$(COMMITTED_SEED))
 export TMPDIR ?= /tmp

@@ -363,7 +363,7 @@ comma := ,
 # use the core bench that golden-full builds, so they come a phase later.
 RELEASE_FIRST := model-build synth
 RELEASE_MAIN  := release-seeds check-pins rates coverage fourstate netlist-smoke netlist-top sim-seeds sim-fpga-both golden-full release-benches
-RELEASE_LATE  += check-crossings release-pack netlist-top-planted
+RELEASE_LATE  += check-crossings io-figures-check release-pack netlist-top-planted
 RELEASE_JOBS  ?= 8
 
 # Benches that several later checks use are built once, beside golden-full,

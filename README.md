@@ -23,7 +23,7 @@ A whole CI run from a clean clone of commit 28492f1, with no HOME set, took 780 
 
 ## Releases
 
-Release 1.0 is commit dfc8940. `make release` ran from a clean checkout of that commit and passed 18 of 18 release checks in 9,736 s. The committed seed 1 (55.99, 112.12 and 101.31 MHz) and seed 4 met every clock and hold, and seeds 2 and 3 stopped at the 150-minute route limit (`runs/2026-12-21-timing-closure.md`).
+Release 1.0 is commit dfc8940. `make release` ran from a clean checkout of that commit and passed 18 of 18 release checks in 9,736 s. The committed seed 1 (55.99, 112.12 and 101.31 MHz) and seed 4 met every clock and hold, and seeds 2 and 3 stopped at the 150-minute route limit (`runs/2026-12-21-timing-closure.md`). Its committed seed was not fixed before the work: it was moved from 1 to 2 after seed 1 stopped on a trial route (f0789b3), and back to 1 after seeds 1 and 4 met on the trial routes of dfc8940 (94ca0fc). Release 1.0's timing line therefore does not show the bar met on a seed chosen beforehand. The committed seed is now 1, set before the next release's routes, and is not moved for their result.
 
 Since then the design has changed on purpose: 64-bit read return beats, filter units that take only the rows under their vertical taps, sub-8x8 chroma predicted as AV1 predicts it, 12-bit filter and blend lanes with the bit depth in the frame descriptor, 1,024-word output FIFOs with an output-first bridge, the long-path fixes, hold with the routed clock network and block RAM that never depends on a cross-port collision. These were integrated at commit 3b10f5c. Release 1.1 has not been made. No route of that image meets every clock, so `make release` would fail its timing step, and it was not run. The figures below therefore come from the named runs of the integration, not from a release run.
 
@@ -54,7 +54,7 @@ Figures name their run and commit. Records of the deciding runs, with report exc
 | Resources | measured | 40,338 LUT4 (48.2%), 41,164 FF, 201 of 208 DP16KD, 96 of 156 MULT18X18D, 158 I/O | `make synth` at 3b10f5c |
 | Pins, I/O standards and banks | met | 166 port bits, LVCMOS33, planned banks | CI `make check-pins` |
 | Packing for the device in CI | met | `--pack-only`, every resource within the device, a planted overuse caught | CI `make pack-ci` |
-| I/O timing budgets, assumed figures marked | release 1.0 only | SDRAM and USB figures of the release route; USB input hold now bounded with the clock network | `runs/2026-12-21-io-budgets-seed1.md`, `doc/timing_host.rst` |
+| I/O timing budgets, assumed figures marked | open | SDRAM and USB figures of seed 1 of a trial route of 8d9bb58, which missed `usb_clk` at 85.70 MHz, not of a release route; `make release` now compares them with the committed seed's route (`io-figures-check`); USB input hold now bounded with the clock network | `runs/2026-12-21-io-budgets-seed1.md`, `doc/timing_host.rst` |
 | Line coverage of 90% | release 1.0 only | 93.4% of 4,639 lines at dfc8940; not run on the integrated design | the release of dfc8940 |
 | Planted faults caught | met in CI, one subsystem row open | 31 rows in `tests/cases/mutants.tsv`: every row that is not equivalent or a repeat is caught (rows 28 to 31 on the four-beat fill, the bit-depth rounding and the chroma pieces); capture 5 of 5, capture replay 4 of 4, loads 7 of 7, rate tables 10 of 10; the `output_first_inverted` row of `make subsys-faults` hangs instead of being caught (known issues) | CI `make mutants`, `make rates-planted`; `make capture-faults` and `load-faults` at 39d3ec4 |
 | CI within about twenty minutes | met | 780 s from a clean clone, no HOME, 33 of 33 checks | CI dry run of 28492f1 |
