@@ -182,7 +182,7 @@ The specification's section "Resets" defines what each reset does when it is the
    * - SDRAM channel
      - ``CONTROL.channel_a_reset`` or ``channel_b_reset``, held while the bit is set
      - The channel's controller and its three FIFOs and fence handshake, both sides
-     - SDRAM contents, refreshed by the keeper throughout, the pin registers
+     - SDRAM contents and the pin registers. The keeper refreshes an initialised array only, so a reset during the power-on initialisation stops refresh until it is released
      - Reads of the channel retired with error (``EOF`` status bit 0), loads waiting for its fence cancelled with ``LOAD_ACK`` 0x11, ``STATUS.reload_needed`` set
 
 The core reset sequence, the host-clock watchdog and link loss are described step by step in the host bridge and control domain document, sections "Core reset" and "Link loss".

@@ -547,7 +547,7 @@ Every domain has an active-low reset that is asserted asynchronously and release
    * - SDRAM channel
      - ``CONTROL.channel_a_reset`` or ``channel_b_reset``
      - One controller and the sdram sides of its FIFOs
-     - SDRAM contents (refresh resumes within the part's interval)
+     - SDRAM contents, refreshed by the keeper while the reset is held. The keeper refreshes an initialised array only, so a reset during the power-on initialisation stops refresh until it is released
      - Reads of that channel retired with error. Every load open at the start of the reset is cancelled with 0x11 and its target stays invalid
 
 A FIFO whose one side is reset is flushed on both sides. The reset of either side is combined into both sides' reset synchronizers, so the assertion needs no clock, and a side whose partner is in reset stays closed with its pointers at zero. The side that stays out of reset releases when its partner has released, through its own synchronizer.

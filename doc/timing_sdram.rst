@@ -90,7 +90,7 @@ After power-on the controller waits ``POWERUP_CYCLES`` with NOP commands, then i
 
 A refresh keeper, reset only at power-on, counts one owed refresh every ``REFRESH_CYCLES``. A refresh is served between accesses, ahead of reads and writes. The longest access is about 26 cycles, so a refresh is never late by more than 0.3 us.
 
-While the channel is held in reset, the keeper drives the command pins itself. It waits 11 cycles for a cut burst, its write recovery and tRAS to pass, issues PRECHARGE ALL, and then issues each owed refresh. The controller leaves its reset state only after the keeper has seen the release and its last refresh has finished tRFC. A channel reset of any length therefore keeps the array refreshed.
+While the channel is held in reset, the keeper drives the command pins itself. It waits 11 cycles for a cut burst, its write recovery and tRAS to pass, issues PRECHARGE ALL, and then issues each owed refresh. The controller leaves its reset state only after the keeper has seen the release and its last refresh has finished tRFC. A channel reset of any length after the power-on initialisation therefore keeps the array refreshed. The keeper refreshes an initialised array only, so a channel reset during that initialisation stops refresh until it is released. After the release the controller runs the initialisation from PRECHARGE ALL with all eight refreshes, and the array holds no data before that.
 
 Reads and writes are served one burst at a time with an open-row policy over four banks. A row stays open until another row of the same bank is needed or a refresh closes every bank. When both a read and a write are waiting, they alternate, so neither can starve. The head read is held in flops, and the controller takes it only when the return FIFO has room for it and for every read already taken, because a return can never be refused.
 
