@@ -384,7 +384,7 @@ Registers live in the control domain. Addresses are word addresses, data is 32 b
    * - 0x0003
      - ``ERROR``
      - R/W1C
-     - ``[0]`` bad packet, ``[1]`` bad address, ``[2]`` start rejected, ``[3]`` write without claim, ``[4]`` link lost (every reset of the bridge), ``[5]`` host clock stopped, ``[6]`` capture overflow, ``[7]`` burst outside load, ``[8]`` packet time-out
+     - ``[0]`` bad packet, ``[1]`` bad address, ``[2]`` start rejected, ``[3]`` write without claim, ``[4]`` link lost (every host reset after power-on), ``[5]`` host clock stopped, ``[6]`` capture overflow, ``[7]`` burst outside load, ``[8]`` packet time-out
    * - 0x0004
      - ``SLOT_VALID``
      - R
