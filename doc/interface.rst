@@ -376,7 +376,7 @@ Registers live in the control domain. Addresses are word addresses, data is 32 b
    * - 0x0001
      - ``STATUS``
      - R
-     - ``[0]`` link up, ``[1]`` frame running, ``[2]`` reload needed, ``[3]`` tables loaded, ``[4]`` core in reset, ``[5]`` channel A in reset, ``[6]`` channel B in reset, ``[7]`` trace triggered, ``[8]`` capture running, ``[9]`` core ready. Bit 2 is set when a channel reset or a host reset cancels a load or when a load is refused with ``LOAD_ACK`` 0x12, and it clears once every such target has been granted a new load
+     - ``[0]`` link up, ``[1]`` frame running, ``[2]`` reload needed, ``[3]`` tables loaded, ``[4]`` core in reset, ``[5]`` channel A in reset, ``[6]`` channel B in reset, ``[7]`` trace triggered, ``[8]`` capture running, ``[9]`` core ready. Bit 2 is set when a channel reset or a host reset cancels a load or when a load is refused with ``LOAD_ACK`` 0x12, and it clears once every such target has been granted a new load. Bits 5 and 6 also read 1 from power-on until the channel has finished its initialisation (the 200 µs wait and eight refreshes)
    * - 0x0002
      - ``CONTROL``
      - R/W
