@@ -324,7 +324,7 @@ A lane emits one ``PRED`` packet per block and plane, covering the whole block e
    * - Result
      - Meaning
    * - 0x00
-     - Claim granted. Bits ``[23:16]`` carry the load number that the device gives this load, one more (modulo 256) than that of the previous grant. Writes of this load inside its target are accepted
+     - Claim granted. Bits ``[23:16]`` carry the load number that the device gives this load, one more (modulo 256) than that of the previous grant and 0 for the first grant after power-on. Writes of this load inside its target are accepted
    * - 0x01
      - Refused, the slot or region is used by the running or starting frame
    * - 0x02
