@@ -328,7 +328,7 @@ A lane emits one ``PRED`` packet per block and plane, covering the whole block e
    * - 0x01
      - Refused, the slot or region is used by the running or starting frame
    * - 0x02
-     - Refused, another load holds the claim
+     - Refused, another load holds the claim, or the target's previous load still waits for its fences
    * - 0x03
      - Refused, index out of range
    * - 0x10
