@@ -392,7 +392,7 @@ Registers live in the control domain. Addresses are word addresses, data is 32 b
    * - 0x0005
      - ``SLOT_LOADING``
      - R
-     - Same layout, set while a load holds the claim
+     - Same layout, set from the grant until the load completes or is cancelled
    * - 0x0006
      - ``SLOT_IN_USE``
      - R
