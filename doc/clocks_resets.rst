@@ -269,8 +269,5 @@ No frequency differs. The PLL settings give 100 MHz and 50 MHz as the constraint
    * - Inputs of ``u_control.u_sync``
      - The Clock crossings document lists divider, restart, flush acknowledge and channel reset
      - The restart input was removed. The synchronizer carries the monitor bit, the flush acknowledge and both ``chan_in_reset`` bits, which are already on the control enable
-   * - ``status_led[0]``
-     - The interface calls it PLL lock
-     - It is a register that is 1 once the control reset has been released, so it also stays dark while ``board_reset_n`` is held low
 
 ``core_reset_req`` is written as a decode of the core reset state (``core_reset == CR_HOLD``) and drives the asynchronous input of ``u_core_reset``. With a binary state register the step from ``CR_FINISH`` to ``CR_IDLE`` changes both bits, the decode can see ``CR_HOLD`` for a moment, and a glitch would reset the core. In the current netlist Yosys has recoded the state, and the reset input is a LUT of one state register, the PLL lock and ``board_reset_n``, so it cannot glitch in this netlist. The flush request and the channel reset requests are registers for the same reason, and the core reset request is not. ``host_reset_req`` (``link != L_UP``) cannot glitch, because no step into or out of the up state passes through it.

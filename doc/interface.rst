@@ -35,7 +35,7 @@ Every pin uses IO_TYPE LVCMOS33. The pin numbers are in ``constraints/yav1.lpf``
      - out
      - 4
      - core
-     - PLL lock, link up, frame running, error
+     - ``[0]`` high once the power-on reset has ended (PLL locked and ``board_reset_n`` high), ``[1]`` link up, ``[2]`` frame running, ``[3]`` any ``ERROR`` bit set
    * - ``usb_clk``
      - in
      - 1
