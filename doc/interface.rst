@@ -30,7 +30,7 @@ Every pin uses IO_TYPE LVCMOS33. The pin numbers are in ``constraints/yav1.lpf``
      - in
      - 1
      - async
-     - External trace trigger, synchronized into control
+     - External trace trigger, synchronized into control. Hold it high and low for at least two control cycles (80 ns) each, or a rising edge can be missed
    * - ``status_led[3:0]``
      - out
      - 4
