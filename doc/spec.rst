@@ -278,7 +278,7 @@ An OBMC block is first predicted by translation and clipped to the sample range.
    * - Above
      - ``Min(w, (4 * step) >> subX)`` wide, ``Min(h / 2, 32 >> subY)`` high, at the neighbour's column
      - Row ``i``
-     - Above row inside the tile, plane block at least 8x8
+     - Above row inside the tile, and ``get_plane_residual_size(MiSize, plane)`` not below ``BLOCK_8X8`` in the AV1 block size order
    * - Left
      - ``Min(w / 2, 32 >> subX)`` wide, ``Min(h, (4 * step) >> subY)`` high, at the neighbour's row
      - Column ``j``
@@ -286,7 +286,7 @@ An OBMC block is first predicted by translation and clipped to the sample range.
 
 The scan of the above row starts at ``MiCol`` and reads the neighbour at column ``x4 | 1``. It steps by ``step = Clip3(2, 16, neighbour width in 4x4 units)`` until it reaches the block's width or the frame's last column. Only inter neighbours are predicted, and at most ``Min(4, log2(bw / 4))`` of them per edge, which is one for an 8-wide block and four for a 64-wide one. An intra neighbour is stepped over and not counted. The left column is scanned the same way with rows and heights.
 
-Each neighbour region is predicted by translation with the neighbour's own vector, reference and filters (never warped), clipped, and blended as ``Round2(m * current + (64 - m) * neighbour, 6)``. The mask ``m`` comes from the loaded OBMC table for the region's height (above) or width (left). Note that the above pass is skipped for a chroma block smaller than 8x8 while the left pass is not. For an 8x8 block in 4:2:0 the chroma gets a 2x4 left region and no above region.
+Each neighbour region is predicted by translation with the neighbour's own vector, reference and filters (never warped), clipped, and blended as ``Round2(m * current + (64 - m) * neighbour, 6)``. The mask ``m`` comes from the loaded OBMC table for the region's height (above) or width (left). The AV1 block size order places ``BLOCK_4X16`` and ``BLOCK_16X4`` above ``BLOCK_8X8``, so in 4:2:0 only the 4x4, 4x8 and 8x4 chroma blocks (of 8x8, 8x16 and 16x8 blocks) skip the above pass, and the 4x16 and 16x4 chroma of 8x32 and 32x8 blocks is blended from above. The left pass has no size condition, so the chroma of an 8x8 block gets a 2x4 left region and no above region.
 
 Chroma of small blocks
 ~~~~~~~~~~~~~~~~~~~~~~
