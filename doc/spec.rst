@@ -335,7 +335,7 @@ Rounding and widths
 
 Single-reference prediction rounds the horizontal pass by ``InterRound0`` and the vertical pass by ``InterRound1``, then clips to the sample range (AV1 Bitstream and Decoding Process Specification, section 7.11.3.2). The filter lanes and OBMC blenders carry 12-bit samples and take the bit depth of each frame from ``FRAME_INFO[8]``, which selects the rounding and the clip range below. Samples of a 10-bit frame have their upper two bits zero in every container.
 
-The widths below hold for any loaded table whose rows sum to 128, with positive taps summing to at most 192 and negative taps to at least -64. The project's generated tables keep this rule, and any table set must be checked against it before it is loaded, because the hardware does not check it. Taps themselves range from -128 to 128 and need 9 bits signed.
+The widths below are those of a table whose rows sum to 128, with positive taps summing to at most 192 and negative taps to at least -64, which the project's generated tables keep. Taps themselves range from -128 to 128 and need 9 bits signed.
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +365,7 @@ The widths below hold for any loaded table whose rows sum to 128, with positive 
      - at most 65,472 (17 bits)
      - at most 262,080 (18 bits)
 
-The horizontal multiplier takes a 13-bit signed sample and a 9-bit signed tap. The vertical multiplier takes the signed intermediate and a 9-bit signed tap, so one MULT18X18D per tap is enough at 12 bits too. The increase of ``InterRound0`` from 3 to 5 is what keeps the intermediate in 16 bits at 12 bits. The filter lane keeps 18 bits of intermediate, which holds any table whose positive taps add up to at most 1,023 and negative taps to at least -1,023, and still fits the 18-bit multiplier input. The blend multiplies a 7-bit mask by a 12-bit sample.
+The horizontal multiplier takes a 13-bit signed sample and a 9-bit signed tap. The vertical multiplier takes the signed intermediate and a 9-bit signed tap, so one MULT18X18D per tap is enough at 12 bits too. The increase of ``InterRound0`` from 3 to 5 is what keeps the intermediate in 16 bits at 12 bits. The filter lane keeps 18 bits of intermediate, which holds every table within the tap-sum limit of the interface document and still fits the 18-bit multiplier input. The blend multiplies a 7-bit mask by a 12-bit sample.
 
 The bit depth travels with the other descriptor fields. The control domain copies ``FRAME_INFO[8]`` into ``frame_depth12`` when it accepts ``FRAME_START`` and holds it until the next accepted start, which comes only after both lanes have sent ``EOF`` or a core reset has ended the frame. The core passes it to both filter lanes, and no unit of a frame is in flight when it changes. Each filter unit of a lane then adds the rounding bias and shifts by ``InterRound0`` or ``InterRound1`` of that depth, and the clip takes 1,023 or 4,095 as its top. The vertical result keeps the width of the smaller ``InterRound1`` (9), 22 bits. The OBMC blenders take no bit depth, because they blend samples that the lane has already clipped, and the blend of two samples in range is in range and rounds alike at both depths. Neither the bit depth nor the sample values change a cycle, so a 10-bit frame through the 12-bit image gives the block trace and the samples of the 10-bit build.
 
