@@ -559,7 +559,7 @@ The host side of an output FIFO completes a flush only at a packet boundary. A p
 Link loss
 ~~~~~~~~~
 
-The link is lost when the host clock stops, which the watchdog below detects. No pin or packet reports a host restart, so a host that restarts with ``usb_clk`` running is seen only through the packet time-out below. On a link loss the control domain holds the bridge and the host sides of its FIFOs in reset, aborts the running frame, resets the core and waits at the frame boundary. SDRAM refresh never stops, so the valid slots stay valid and the next frame runs without a reload. A load that was cut off leaves its slot invalid. Link loss also clears ``CONTROL.core_reset``, so a core reset held by register cannot keep the link down after the host returns.
+The link is lost when the host clock stops, which the watchdog below detects. No pin or packet reports a host restart, so a host that restarts with ``usb_clk`` running is seen only through the packet time-out below. On a link loss the control domain holds the bridge and the host sides of its FIFOs in reset, aborts the running frame, resets the core and waits at the frame boundary. SDRAM refresh never stops, so the valid slots stay valid and the next frame runs without a reload. A load that was cut off leaves its slot invalid. Link loss clears ``CONTROL.core_reset``, so that a core reset held by register cannot keep the link down after the host returns, and ``CONTROL.capture_arm``. It keeps the other ``CONTROL`` bits, so a channel held in reset by the lost host stays in reset until the new session clears its bit.
 
 Packet time-out
 ~~~~~~~~~~~~~~~

@@ -204,7 +204,8 @@ On link loss, ``ERROR.link_lost`` and ``ERROR.host_clock_stopped`` are set. The 
 * holds the whole bridge in reset through ``host_reset_req``, asserted asynchronously so that no bridge clock is needed,
 * cancels every load that holds a claim or waits for fences, because the host reset flushes the write queues (no ``LOAD_ACK`` is sent for these),
 * drops any control packet half written to the host,
-* clears ``CONTROL.core_reset``, so that a core reset held by the lost host cannot keep the link down,
+* clears ``CONTROL.core_reset``, so that a core reset held by the lost host cannot keep the link down, and ``CONTROL.capture_arm``,
+* keeps the other ``CONTROL`` bits, so a channel held in reset by the lost host stays in reset until the new session clears its bit,
 * resets the core and ends the running frame without waiting for a flush acknowledge.
 
 Slot states and tables are kept. The link comes back when the bridge clock has toggled the monitor bit three times, at least 16 control cycles have passed and the core reset sequence has finished. The bridge then leaves reset on its own clock and reads the host's next packet. No ``EOF`` is sent for a frame lost this way.
