@@ -96,7 +96,7 @@ Reads and writes are served one burst at a time with an open-row policy over fou
 
 A write burst is staged in eight registers before the WRITE command, since the burst must reach the pins in eight consecutive cycles. An address or a fence that arrives while a burst is being staged discards the partial burst, which is what a host reset leaves behind. A fence is passed to the control side only when the stage is empty and the last write has finished write recovery, so every earlier write of the channel is in the array.
 
-The controller times every command from the part figures below. Each figure is rounded up to whole 10 ns cycles.
+The controller times every command from the part figures below. Each figure is divided by a period of 9,990 ps and rounded up to whole cycles, so the minimum times still hold with the sdram clock 0.1% fast.
 
 .. list-table:: Part figures, all assumed for a -6 speed grade 256 Mbit x32 SDR SDRAM
    :header-rows: 1
@@ -115,7 +115,7 @@ The controller times every command from the part figures below. Each figure is r
      - 5
    * - tRC, tRFC
      - 60 ns
-     - 6
+     - 7
    * - tRRD, tWR
      - 12 ns
      - 2
