@@ -140,6 +140,8 @@ The power-on reset ``arst_n`` is the AND of the PLL ``LOCK`` and the ``board_res
      - Either side's reset low
      - A synchronizer per side on that side's clock, fed with the AND of both resets
 
+``core_reset_req``, ``host_reset_req`` and ``flush_req`` are registers on the control enable, because each drives an asynchronous reset or a synchronizer, where a decode of the control state could glitch.
+
 Because both sides of a crossing element take the AND of both resets, a reset of one side flushes the other side too, with no clock needed on either. A side leaves reset only after both resets have been released, two of its own edges later. While a side is in reset its ``ready`` and ``valid`` are low, so no port accepts a transfer while the logic behind it is in reset.
 
 The read FIFOs of each channel have one more hold. After a core reset, their sdram sides stay in reset (``flush_hold``) until the controller has finished or dropped every read that it accepted, and their core sides follow, so no stale word reaches the core.
@@ -269,5 +271,3 @@ No frequency differs. The PLL settings give 100 MHz and 50 MHz as the constraint
    * - Inputs of ``u_control.u_sync``
      - The Clock crossings document lists divider, restart, flush acknowledge and channel reset
      - The restart input was removed. The synchronizer carries the monitor bit, the flush acknowledge and both ``chan_in_reset`` bits, which are already on the control enable
-
-``core_reset_req`` is written as a decode of the core reset state (``core_reset == CR_HOLD``) and drives the asynchronous input of ``u_core_reset``. With a binary state register the step from ``CR_FINISH`` to ``CR_IDLE`` changes both bits, the decode can see ``CR_HOLD`` for a moment, and a glitch would reset the core. In the current netlist Yosys has recoded the state, and the reset input is a LUT of one state register, the PLL lock and ``board_reset_n``, so it cannot glitch in this netlist. The flush request and the channel reset requests are registers for the same reason, and the core reset request is not. ``host_reset_req`` (``link != L_UP``) cannot glitch, because no step into or out of the up state passes through it.
