@@ -30,12 +30,12 @@ Every pin uses IO_TYPE LVCMOS33. The pin numbers are in ``constraints/yav1.lpf``
      - in
      - 1
      - async
-     - External trace trigger, synchronized into control
+     - External trace trigger, synchronized into control. Hold it high and low for at least two control cycles (80 ns) each, or a rising edge can be missed
    * - ``status_led[3:0]``
      - out
      - 4
      - core
-     - PLL lock, link up, frame running, error
+     - ``[0]`` high once the power-on reset has ended (PLL locked and ``board_reset_n`` high), ``[1]`` link up, ``[2]`` frame running, ``[3]`` any ``ERROR`` bit set
    * - ``usb_clk``
      - in
      - 1
@@ -324,11 +324,11 @@ A lane emits one ``PRED`` packet per block and plane, covering the whole block e
    * - Result
      - Meaning
    * - 0x00
-     - Claim granted. Bits ``[23:16]`` carry the load number that the device gives this load, one more (modulo 256) than that of the previous grant. Writes of this load inside its target are accepted
+     - Claim granted. Bits ``[23:16]`` carry the load number that the device gives this load, one more (modulo 256) than that of the previous grant and 0 for the first grant after power-on. Writes of this load inside its target are accepted
    * - 0x01
      - Refused, the slot or region is used by the running or starting frame
    * - 0x02
-     - Refused, another load holds the claim
+     - Refused, another load holds the claim, or the target's previous load still waits for its fences
    * - 0x03
      - Refused, index out of range
    * - 0x10
@@ -360,7 +360,7 @@ The core is frozen, with its run enable low, in whole control cycles while eithe
 Registers
 ---------
 
-Registers live in the control domain. Addresses are word addresses, data is 32 bits. Access to an unlisted address reads zero and sets ``ERROR.bad_address``.
+Registers live in the control domain. Addresses are word addresses, data is 32 bits. Access to an unlisted address reads zero and sets ``ERROR.bad_address``. A read of ``FRAME_START`` returns zero without an error, and a read of a table address returns zero and sets ``ERROR.bad_address``.
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +376,7 @@ Registers live in the control domain. Addresses are word addresses, data is 32 b
    * - 0x0001
      - ``STATUS``
      - R
-     - ``[0]`` link up, ``[1]`` frame running, ``[2]`` reload needed, ``[3]`` tables loaded, ``[4]`` core in reset, ``[5]`` channel A in reset, ``[6]`` channel B in reset, ``[7]`` trace triggered, ``[8]`` capture running, ``[9]`` core ready
+     - ``[0]`` link up, ``[1]`` frame running, ``[2]`` reload needed, ``[3]`` tables loaded, ``[4]`` core in reset, ``[5]`` channel A in reset, ``[6]`` channel B in reset, ``[7]`` trace triggered, ``[8]`` capture running, ``[9]`` core ready. Bit 2 is set when a channel reset or a host reset cancels a load or when a load is refused with ``LOAD_ACK`` 0x12, and it clears once every such target has been granted a new load. Bits 5 and 6 also read 1 from power-on until the channel has finished its initialisation (the 200 µs wait and eight refreshes)
    * - 0x0002
      - ``CONTROL``
      - R/W
@@ -384,7 +384,7 @@ Registers live in the control domain. Addresses are word addresses, data is 32 b
    * - 0x0003
      - ``ERROR``
      - R/W1C
-     - ``[0]`` bad packet, ``[1]`` bad address, ``[2]`` start rejected, ``[3]`` write without claim, ``[4]`` link lost (every reset of the bridge), ``[5]`` host clock stopped, ``[6]`` capture overflow, ``[7]`` burst outside load, ``[8]`` packet time-out
+     - ``[0]`` bad packet, ``[1]`` bad address, ``[2]`` start rejected, ``[3]`` write without claim, ``[4]`` link lost (every host reset after power-on), ``[5]`` host clock stopped, ``[6]`` capture overflow, ``[7]`` burst outside load, ``[8]`` packet time-out
    * - 0x0004
      - ``SLOT_VALID``
      - R
@@ -392,7 +392,7 @@ Registers live in the control domain. Addresses are word addresses, data is 32 b
    * - 0x0005
      - ``SLOT_LOADING``
      - R
-     - Same layout, set while a load holds the claim
+     - Same layout, set from the grant until the load completes or is cancelled
    * - 0x0006
      - ``SLOT_IN_USE``
      - R

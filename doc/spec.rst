@@ -278,7 +278,7 @@ An OBMC block is first predicted by translation and clipped to the sample range.
    * - Above
      - ``Min(w, (4 * step) >> subX)`` wide, ``Min(h / 2, 32 >> subY)`` high, at the neighbour's column
      - Row ``i``
-     - Above row inside the tile, plane block at least 8x8
+     - Above row inside the tile, and ``get_plane_residual_size(MiSize, plane)`` not below ``BLOCK_8X8`` in the AV1 block size order
    * - Left
      - ``Min(w / 2, 32 >> subX)`` wide, ``Min(h, (4 * step) >> subY)`` high, at the neighbour's row
      - Column ``j``
@@ -286,7 +286,7 @@ An OBMC block is first predicted by translation and clipped to the sample range.
 
 The scan of the above row starts at ``MiCol`` and reads the neighbour at column ``x4 | 1``. It steps by ``step = Clip3(2, 16, neighbour width in 4x4 units)`` until it reaches the block's width or the frame's last column. Only inter neighbours are predicted, and at most ``Min(4, log2(bw / 4))`` of them per edge, which is one for an 8-wide block and four for a 64-wide one. An intra neighbour is stepped over and not counted. The left column is scanned the same way with rows and heights.
 
-Each neighbour region is predicted by translation with the neighbour's own vector, reference and filters (never warped), clipped, and blended as ``Round2(m * current + (64 - m) * neighbour, 6)``. The mask ``m`` comes from the loaded OBMC table for the region's height (above) or width (left). Note that the above pass is skipped for a chroma block smaller than 8x8 while the left pass is not. For an 8x8 block in 4:2:0 the chroma gets a 2x4 left region and no above region.
+Each neighbour region is predicted by translation with the neighbour's own vector, reference and filters (never warped), clipped, and blended as ``Round2(m * current + (64 - m) * neighbour, 6)``. The mask ``m`` comes from the loaded OBMC table for the region's height (above) or width (left). The AV1 block size order places ``BLOCK_4X16`` and ``BLOCK_16X4`` above ``BLOCK_8X8``, so in 4:2:0 only the 4x4, 4x8 and 8x4 chroma blocks (of 8x8, 8x16 and 16x8 blocks) skip the above pass, and the 4x16 and 16x4 chroma of 8x32 and 32x8 blocks is blended from above. The left pass has no size condition, so the chroma of an 8x8 block gets a 2x4 left region and no above region.
 
 Chroma of small blocks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -335,7 +335,7 @@ Rounding and widths
 
 Single-reference prediction rounds the horizontal pass by ``InterRound0`` and the vertical pass by ``InterRound1``, then clips to the sample range (AV1 Bitstream and Decoding Process Specification, section 7.11.3.2). The filter lanes and OBMC blenders carry 12-bit samples and take the bit depth of each frame from ``FRAME_INFO[8]``, which selects the rounding and the clip range below. Samples of a 10-bit frame have their upper two bits zero in every container.
 
-The widths below hold for any loaded table whose rows sum to 128, with positive taps summing to at most 192 and negative taps to at least -64. The project's generated tables keep this rule, and any table set must be checked against it before it is loaded, because the hardware does not check it. Taps themselves range from -128 to 128 and need 9 bits signed.
+The widths below are those of a table whose rows sum to 128, with positive taps summing to at most 192 and negative taps to at least -64, which the project's generated tables keep. Taps themselves range from -128 to 128 and need 9 bits signed.
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +365,7 @@ The widths below hold for any loaded table whose rows sum to 128, with positive 
      - at most 65,472 (17 bits)
      - at most 262,080 (18 bits)
 
-The horizontal multiplier takes a 13-bit signed sample and a 9-bit signed tap. The vertical multiplier takes the signed intermediate and a 9-bit signed tap, so one MULT18X18D per tap is enough at 12 bits too. The increase of ``InterRound0`` from 3 to 5 is what keeps the intermediate in 16 bits at 12 bits. The filter lane keeps 18 bits of intermediate, which holds any table whose positive taps add up to at most 1,023 and negative taps to at least -1,023, and still fits the 18-bit multiplier input. The blend multiplies a 7-bit mask by a 12-bit sample.
+The horizontal multiplier takes a 13-bit signed sample and a 9-bit signed tap. The vertical multiplier takes the signed intermediate and a 9-bit signed tap, so one MULT18X18D per tap is enough at 12 bits too. The increase of ``InterRound0`` from 3 to 5 is what keeps the intermediate in 16 bits at 12 bits. The filter lane keeps 18 bits of intermediate, which holds every table within the tap-sum limit of the interface document and still fits the 18-bit multiplier input. The blend multiplies a 7-bit mask by a 12-bit sample.
 
 The bit depth travels with the other descriptor fields. The control domain copies ``FRAME_INFO[8]`` into ``frame_depth12`` when it accepts ``FRAME_START`` and holds it until the next accepted start, which comes only after both lanes have sent ``EOF`` or a core reset has ended the frame. The core passes it to both filter lanes, and no unit of a frame is in flight when it changes. Each filter unit of a lane then adds the rounding bias and shifts by ``InterRound0`` or ``InterRound1`` of that depth, and the clip takes 1,023 or 4,095 as its top. The vertical result keeps the width of the smaller ``InterRound1`` (9), 22 bits. The OBMC blenders take no bit depth, because they blend samples that the lane has already clipped, and the blend of two samples in range is in range and rounds alike at both depths. Neither the bit depth nor the sample values change a cycle, so a 10-bit frame through the 12-bit image gives the block trace and the samples of the 10-bit build.
 
@@ -547,7 +547,7 @@ Every domain has an active-low reset that is asserted asynchronously and release
    * - SDRAM channel
      - ``CONTROL.channel_a_reset`` or ``channel_b_reset``
      - One controller and the sdram sides of its FIFOs
-     - SDRAM contents (refresh resumes within the part's interval)
+     - SDRAM contents, refreshed by the keeper while the reset is held. The keeper refreshes an initialised array only, so a reset during the power-on initialisation stops refresh until it is released
      - Reads of that channel retired with error. Every load open at the start of the reset is cancelled with 0x11 and its target stays invalid
 
 A FIFO whose one side is reset is flushed on both sides. The reset of either side is combined into both sides' reset synchronizers, so the assertion needs no clock, and a side whose partner is in reset stays closed with its pointers at zero. The side that stays out of reset releases when its partner has released, through its own synchronizer.
@@ -559,7 +559,7 @@ The host side of an output FIFO completes a flush only at a packet boundary. A p
 Link loss
 ~~~~~~~~~
 
-The link is lost when the host clock stops, which the watchdog below detects. No pin or packet reports a host restart, so a host that restarts with ``usb_clk`` running is seen only through the packet time-out below. On a link loss the control domain holds the bridge and the host sides of its FIFOs in reset, aborts the running frame, resets the core and waits at the frame boundary. SDRAM refresh never stops, so the valid slots stay valid and the next frame runs without a reload. A load that was cut off leaves its slot invalid. Link loss also clears ``CONTROL.core_reset``, so a core reset held by register cannot keep the link down after the host returns.
+The link is lost when the host clock stops, which the watchdog below detects. No pin or packet reports a host restart, so a host that restarts with ``usb_clk`` running is seen only through the packet time-out below. On a link loss the control domain holds the bridge and the host sides of its FIFOs in reset, aborts the running frame, resets the core and waits at the frame boundary. SDRAM refresh never stops, so the valid slots stay valid and the next frame runs without a reload. A load that was cut off leaves its slot invalid. Link loss clears ``CONTROL.core_reset``, so that a core reset held by register cannot keep the link down after the host returns, and ``CONTROL.capture_arm``. It keeps the other ``CONTROL`` bits, so a channel held in reset by the lost host stays in reset until the new session clears its bit.
 
 Packet time-out
 ~~~~~~~~~~~~~~~
