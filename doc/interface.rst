@@ -360,7 +360,7 @@ The core is frozen, with its run enable low, in whole control cycles while eithe
 Registers
 ---------
 
-Registers live in the control domain. Addresses are word addresses, data is 32 bits. Access to an unlisted address reads zero and sets ``ERROR.bad_address``. A read of ``FRAME_START`` returns zero without an error, and a read of a table address returns zero and sets ``ERROR.bad_address``.
+Registers live in the control domain. Addresses are word addresses, data is 32 bits. Access to an unlisted address reads zero and sets ``ERROR.bad_address``. A read of ``FRAME_START`` returns zero without an error, and a read of a table address returns zero and sets ``ERROR.bad_address``. A write to a read-only register is ignored without an error.
 
 .. list-table::
    :header-rows: 1

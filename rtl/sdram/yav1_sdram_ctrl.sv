@@ -121,8 +121,10 @@ module yav1_sdram_ctrl #(
   // ------------------------------------------------------------------
 
   // The keeper runs through a channel reset. While the channel is held it
-  // closes every bank and issues the owed refreshes itself, so the array
-  // keeps its contents however long the reset lasts.
+  // closes every bank and issues the owed refreshes itself, so an initialised
+  // array keeps its contents however long the reset lasts. It does not
+  // refresh before the power-on initialisation has ended, because the array
+  // holds no data yet.
   logic [14:0] powerup_count;
   logic        powered_up;
   logic [REFRESH_W-1:0] refresh_timer;
