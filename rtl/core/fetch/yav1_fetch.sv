@@ -119,12 +119,19 @@ module yav1_fetch
     column_t            column;
     virtual_tx = {wx[15], wx[15:2]} + {12'd0, k};
     tile_max   = w_m1[10:2];
-    if (virtual_tx < 0)
-      column = '{tx: '0, lo: 2'd0, hi: 2'd0};
-    else if (virtual_tx > $signed({6'd0, tile_max}))
-      column = '{tx: tile_max, lo: w_m1[1:0], hi: w_m1[1:0]};
-    else
-      column = '{tx: virtual_tx[8:0], lo: 2'd0, hi: (virtual_tx[8:0] == tile_max) ? w_m1[1:0] : 2'd3};
+    if (virtual_tx < 0) begin
+      column.tx = '0;
+      column.lo = 2'd0;
+      column.hi = 2'd0;
+    end else if (virtual_tx > $signed({6'd0, tile_max})) begin
+      column.tx = tile_max;
+      column.lo = w_m1[1:0];
+      column.hi = w_m1[1:0];
+    end else begin
+      column.tx = virtual_tx[8:0];
+      column.lo = 2'd0;
+      column.hi = (virtual_tx[8:0] == tile_max) ? w_m1[1:0] : 2'd3;
+    end
     return column;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
@@ -879,10 +886,13 @@ module yav1_fetch
   logic [8:0] physical_tx;
   logic [1:0] column_lo, column_hi;
 
+  column_t column_first;
+  assign column_first = column_of(head.unit.window_x, 3'd0, head_w_m1);
+
   always_ff @(posedge clk)
     if (ce && head_loading) begin
-      column_head  <= column_of(head.unit.window_x, 3'd0, head_w_m1);
-      head_way_col <= 3'(column_of(head.unit.window_x, 3'd0, head_w_m1).tx - head.tile_x_lo);
+      column_head  <= column_first;
+      head_way_col <= 3'(column_first.tx - head.tile_x_lo);
     end
 
   assign column_wrap = column_of(load_wx, 3'd0, load_w_m1);
@@ -957,10 +967,12 @@ module yav1_fetch
 `ifndef SYNTHESIS
   // Stop the simulation if the column registers differ from the column of
   // tile k while a unit loads.
+  column_t expected_column;
+  assign expected_column = column_of(load_wx, load_k, load_w_m1);
+
   always @(posedge clk)
     if (load_state == L_READ
-        && (load_column != column_of(load_wx, load_k, load_w_m1)
-            || load_way_col != 3'(column_of(load_wx, load_k, load_w_m1).tx - load_x_lo)))
+        && (load_column != expected_column || load_way_col != 3'(expected_column.tx - load_x_lo)))
       $error("fetch lane %0d: column registers of tile %0d are stale", LANE, load_k);
 `endif
 
