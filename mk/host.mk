@@ -2,7 +2,7 @@
 
 HOST_BUILD := $(if $(BUILD),$(BUILD),build)/host
 
-HOST_LIB := rtl/common/yav1_sync2.sv rtl/common/yav1_reset_sync.sv rtl/common/yav1_async_fifo.sv rtl/common/yav1_handshake.sv \
+HOST_LIB := rtl/common/yav1_sync2.sv rtl/common/yav1_reset_sync.sv rtl/common/yav1_reset_handshake.sv rtl/common/yav1_async_fifo.sv rtl/common/yav1_handshake.sv \
   rtl/common/yav1_deep_fifo.sv rtl/wrap/asic/yav1_ram_dual_clock.sv
 HOST_ASIC_IO := rtl/wrap/asic/yav1_io_in.sv rtl/wrap/asic/yav1_io_out.sv rtl/wrap/asic/yav1_io_inout.sv
 HOST_PKG := rtl/host/yav1_host_pkg.sv

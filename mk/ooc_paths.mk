@@ -14,7 +14,7 @@ OOC_PATHS_TARGETS := $(OOC_PATHS_CORE_MHZ)-$(OOC_PATHS_SDRAM_MHZ)-$(OOC_PATHS_HO
 # Harnesses. The read path holds the front end, both read arbiters, both fetch
 # engines and both channels, the host path the bridge and both channels, each
 # wired as in the subsystem and the core.
-OOC_PATHS_COMMON := rtl/common/yav1_pkg.sv rtl/common/yav1_sync2.sv rtl/common/yav1_reset_sync.sv \
+OOC_PATHS_COMMON := rtl/common/yav1_pkg.sv rtl/common/yav1_sync2.sv rtl/common/yav1_reset_sync.sv rtl/common/yav1_reset_handshake.sv \
   rtl/common/yav1_async_fifo.sv rtl/common/yav1_handshake.sv \
   rtl/wrap/asic/yav1_io_out.sv rtl/wrap/asic/yav1_io_in.sv rtl/wrap/asic/yav1_io_inout.sv \
   rtl/wrap/asic/yav1_io_clk_fwd.sv

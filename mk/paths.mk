@@ -7,7 +7,7 @@ PATHS_BUILD := $(or $(BUILD),build)/paths
 # must leave every register and output unchanged in every cycle.
 PATHS_FIFO_RELEASE := dfc8940
 PATHS_FIFO_RTL     := rtl/common/yav1_async_fifo.sv
-PATHS_FIFO_LIB     := rtl/common/yav1_sync2.sv rtl/common/yav1_reset_sync.sv
+PATHS_FIFO_LIB     := rtl/common/yav1_sync2.sv rtl/common/yav1_reset_sync.sv rtl/common/yav1_reset_handshake.sv
 PATHS_FIFO_CONFIGS := 2:0 2:1 3:0 3:1 5:0 5:1
 
 .PHONY: fifo-equiv fifo-equiv-planted

@@ -39,7 +39,7 @@ check-crossings: $(BUILD)/synth/yav1.json
 # bound, a synchronizer whose stages leave too little settling time, and
 # routed figures that are missing.
 CASE_BUILD := $(REL_BUILD)/crossing-case
-CASE_RTL   := rtl/common/yav1_reset_sync.sv rtl/common/yav1_sync2.sv rtl/common/yav1_async_fifo.sv \
+CASE_RTL   := rtl/common/yav1_reset_sync.sv rtl/common/yav1_reset_handshake.sv rtl/common/yav1_sync2.sv rtl/common/yav1_async_fifo.sv \
               tests/cases/crossings/crossing_case.sv
 CASE_CLOCK := --top crossing_case --clock pin:osc_25m=osc
 

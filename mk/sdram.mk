@@ -6,6 +6,7 @@ SDRAM_BUILD := $(BUILD)/sdram
 SDRAM_LIB_SRC := \
   rtl/common/yav1_sync2.sv \
   rtl/common/yav1_reset_sync.sv \
+  rtl/common/yav1_reset_handshake.sv \
   rtl/common/yav1_async_fifo.sv \
   rtl/common/yav1_handshake.sv
 
@@ -61,7 +62,7 @@ $(SDRAM_BUILD)/stamp/io.sha:   SDRAM_STAMP_FILES = $(SDRAM_LIB_SRC) $(SDRAM_FPGA
 
 sdram-lint:
 	@echo "sdram-lint: library"
-	@for top in yav1_sync2 yav1_reset_sync yav1_async_fifo yav1_handshake; do \
+	@for top in yav1_sync2 yav1_reset_sync yav1_reset_handshake yav1_async_fifo yav1_handshake; do \
 	  echo "  $$top"; \
 	  $(SDRAM_LINT) --top-module $$top $(SDRAM_LIB_SRC) || exit 1; \
 	done

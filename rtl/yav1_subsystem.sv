@@ -191,6 +191,7 @@ module yav1_subsystem #(
     .usb_data, .usb_be, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_oe_n, .usb_wr_n,
     .usb_siwu_n, .usb_wakeup_n, .usb_reset_n, .usb_gpio,
     .wq_valid, .wq_ready, .wq_entry,
+    .chan_reset_req,
     // The output FIFOs' core side runs on the free clock with the run enable,
     // so that its fill count keeps following the host's reads while the
     // gated clock is stopped.

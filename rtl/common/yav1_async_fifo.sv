@@ -21,15 +21,27 @@ module yav1_async_fifo #(
 
   localparam int PW = DEPTH_LOG2 + 1;
 
-  // Either reset clears both sides. Each side's reset synchronizer takes the
-  // AND of both raw resets, so assertion needs no clock at all and a side
-  // whose partner is held in reset stays closed with its pointers at zero.
-  logic both_rst_n, wside_rst_n, rside_rst_n;
+  // Each side takes its own reset at once and the other side's through a
+  // reset handshake on its own clock, and leaves reset only once both sides
+  // have been held. A side that resets a few cycles after its partner sees
+  // the partner's request no later than its pointer change, and the flags are
+  // registered after the pointer synchronizer, so its reset clears them in
+  // the same clock edge that could first load a stale compare. The fill
+  // count is not registered and can show one such compare for a cycle.
+  logic wside_request_n, wside_held, wside_rst_n;
+  logic rside_request_n, rside_held, rside_rst_n;
 
-  assign both_rst_n = wrst_n & rrst_n;
+  yav1_reset_handshake wside_reset (
+    .clk (wclk), .arst_n (wrst_n),
+    .partner_request_n (rside_request_n), .partner_held (rside_held),
+    .request_n (wside_request_n), .held (wside_held), .rst_n (wside_rst_n)
+  );
 
-  yav1_reset_sync wside_reset (.clk(wclk), .arst_n(both_rst_n), .rst_n(wside_rst_n));
-  yav1_reset_sync rside_reset (.clk(rclk), .arst_n(both_rst_n), .rst_n(rside_rst_n));
+  yav1_reset_handshake rside_reset (
+    .clk (rclk), .arst_n (rrst_n),
+    .partner_request_n (wside_request_n), .partner_held (wside_held),
+    .request_n (rside_request_n), .held (rside_held), .rst_n (rside_rst_n)
+  );
 
   function automatic logic [PW-1:0] to_gray(input logic [PW-1:0] bin);
     return bin ^ (bin >> 1);

@@ -21,13 +21,21 @@ module yav1_deep_fifo #(
 
   localparam int PW = DEPTH_LOG2 + 1;
 
-  // Either reset clears both sides, as in yav1_async_fifo.
-  logic both_rst_n, wside_rst_n, rside_rst_n;
+  // Reset both sides through a handshake, as in yav1_async_fifo.
+  logic wside_request_n, wside_held, wside_rst_n;
+  logic rside_request_n, rside_held, rside_rst_n;
 
-  assign both_rst_n = wrst_n & rrst_n;
+  yav1_reset_handshake wside_reset (
+    .clk (wclk), .arst_n (wrst_n),
+    .partner_request_n (rside_request_n), .partner_held (rside_held),
+    .request_n (wside_request_n), .held (wside_held), .rst_n (wside_rst_n)
+  );
 
-  yav1_reset_sync wside_reset (.clk(wclk), .arst_n(both_rst_n), .rst_n(wside_rst_n));
-  yav1_reset_sync rside_reset (.clk(rclk), .arst_n(both_rst_n), .rst_n(rside_rst_n));
+  yav1_reset_handshake rside_reset (
+    .clk (rclk), .arst_n (rrst_n),
+    .partner_request_n (wside_request_n), .partner_held (wside_held),
+    .request_n (rside_request_n), .held (rside_held), .rst_n (rside_rst_n)
+  );
 
   function automatic logic [PW-1:0] to_gray(input logic [PW-1:0] bin);
     return bin ^ (bin >> 1);

@@ -91,7 +91,7 @@ module yav1_control
   // synchronize the asynchronous inputs
   logic       divider_sync, ack_sync, timed_out_sync;
   logic [1:0] chan_reset_sync, chan_reset_last;
-  logic       chan_reset_start;
+  logic       chan_reset_start, chan_bit_rising;
 
   yav1_sync2 #(.WIDTH(5)) u_sync (
     .clk   (clk),
@@ -153,7 +153,7 @@ module yav1_control
   assign clock_back    = toggles_seen == 2'd3 && !clock_stopped;
   assign loss_event    = link == L_UP && (clock_stopped || timed_out_sync);
 
-  assign chan_reset_start = (chan_reset_sync & ~chan_reset_last) != 2'b00;
+  assign chan_reset_start = (chan_reset_sync & ~chan_reset_last) != 2'b00 || chan_bit_rising;
 
   // decode the request at the queue head
   logic        needs_packet, take, is_write, is_read;
@@ -223,6 +223,8 @@ module yav1_control
       begin_result = ACK_IN_USE;
     else if (claim_active || loading[begin_target])
       begin_result = ACK_CLAIMED;
+    else if (control[2:1] != 2'b00)
+      begin_result = ACK_HELD;
     else
       begin_result = ACK_GRANTED;
   end
@@ -231,6 +233,10 @@ module yav1_control
   assign claim_valid   = ce && take && req.op == REQ_LOAD_BEGIN;
   assign claim_granted = begin_result == ACK_GRANTED;
   assign claim_number  = next_load;
+
+  // A channel reset starts at the write that sets its bit, or when the
+  // channel's status rises.
+  assign chan_bit_rising = is_write && req.addr == ADDR_CONTROL && (req.data[2:1] & ~control[2:1]) != 2'b00;
 
   // check the slots of a frame start
   logic        start_ok;
@@ -356,8 +362,7 @@ module yav1_control
       end
 
       // The start of a channel reset flushes that channel's write queue, so it
-      // cancels every open load. A load granted while the channel is held in
-      // reset keeps its writes, because the closed queue accepts none of them.
+      // cancels every open load.
       if (loading_next[t] && chan_reset_start) begin
         loading_next[t]     = 1'b0;
         valid_next[t]       = 1'b0;

@@ -27,6 +27,7 @@ module yav1_host_bridge
   output logic [1:0]       wq_valid,
   input  logic [1:0]       wq_ready,
   output logic [1:0][33:0] wq_entry,
+  input  logic [1:0]       chan_reset_req,
 
   input  logic             core_clk,
   input  logic             core_ce,
@@ -149,7 +150,9 @@ module yav1_host_bridge
   );
 
   // Take the packet time-out from control. The copy is kept through a host
-  // reset, and control sends the register again after every host reset.
+  // reset, and control sends the register again after every host reset. The
+  // host side of this crossing takes the power-on reset, like the copy that
+  // decodes its valid.
   logic        timeout_valid;
   logic [23:0] timeout_word, timeout_cycles;
 
@@ -160,7 +163,7 @@ module yav1_host_bridge
     .src_ready (ctrl_timeout_ready),
     .src_data  (ctrl_timeout_cycles),
     .dst_clk   (usb_clk),
-    .dst_rst_n (host_rst_n),
+    .dst_rst_n (por_host_n),
     .dst_valid (timeout_valid),
     .dst_ready (1'b1),
     .dst_data  (timeout_word)
@@ -171,6 +174,12 @@ module yav1_host_bridge
       timeout_cycles <= LINK_TIMEOUT_RESET;
     else if (timeout_valid)
       timeout_cycles <= timeout_word;
+
+  // Tell the parser which channels control holds in reset, so that it drops
+  // their writes and never waits on their closed queues.
+  logic [1:0] chan_held;
+
+  yav1_sync2 #(.WIDTH(2)) u_channel_sync (.clk(usb_clk), .rst_n(host_rst_n), .d(chan_reset_req), .q(chan_held));
 
   // parse host packets
   yav1_host_parser u_parser (
@@ -188,6 +197,7 @@ module yav1_host_bridge
     .claim_number  (claim_number),
     .timeout_cycles (timeout_cycles),
     .timed_out     (timed_out),
+    .chan_held     (chan_held),
     .wq_valid      (wq_valid),
     .wq_ready      (wq_ready),
     .wq_entry      (wq_entry)

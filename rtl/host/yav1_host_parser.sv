@@ -22,6 +22,7 @@ module yav1_host_parser
   input  logic [23:0]           timeout_cycles,
   output logic                  timed_out,
 
+  input  logic [1:0]            chan_held,
   output logic [1:0]            wq_valid,
   input  logic [1:0]            wq_ready,
   output logic [1:0][33:0]      wq_entry
@@ -44,6 +45,7 @@ module yav1_host_parser
   logic        claim_kind;
   logic [3:0]  claim_index;
   logic        claim_dropped;
+  logic        claim_cut;
   logic [13:0] row_low, row_high;
   logic        burst_in_range;
   logic        burst_keep;
@@ -64,6 +66,7 @@ module yav1_host_parser
   logic [33:0] wq_next;
   logic [1:0]  fence_push;
   logic        burst_drop;
+  logic        burst_write;
   logic        waiting_word;
   logic        reporting;
   logic [23:0] timeout_limit;
@@ -107,11 +110,12 @@ module yav1_host_parser
     else
       next_in_range <= in_rows(next_row, row_low, row_high);
 
-  // register the write queue outputs
+  // Register the write queue outputs. A held channel's entry is dropped, so
+  // the parser never waits on the queue that its reset closes.
   logic [1:0] out_free;
 
   for (genvar c = 0; c < 2; c++) begin : g_wq
-    assign out_free[c] = !wq_valid[c] || wq_ready[c];
+    assign out_free[c] = !wq_valid[c] || wq_ready[c] || chan_held[c];
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n)
@@ -148,14 +152,14 @@ module yav1_host_parser
         claim_ready = 1'b1;
       P_BURST_ADDR: begin
         wq_next = {WQ_ADDRESS, claim_load, 1'b0, burst_address, 3'd0};
-        wq_push = mem_keep && burst_in_range && out_free[mem_channel];
+        wq_push = burst_write && out_free[mem_channel];
       end
       P_BURST_DATA: begin
         rx_ready = !burst_keep || out_free[mem_channel];
-        wq_push  = burst_keep && rx_valid && out_free[mem_channel];
+        wq_push  = burst_keep && rx_valid && !chan_held[mem_channel] && out_free[mem_channel];
       end
       P_FENCE:
-        fence_push = ~fence_done & out_free;
+        fence_push = ~fence_done & out_free & ~chan_held;
       P_DESCRIPTOR: begin
         rx_ready = 1'b1;
       end
@@ -180,6 +184,11 @@ module yav1_host_parser
 
   // drop a granted burst outside the claimed rows
   assign burst_drop = state == P_BURST_ADDR && mem_keep && !burst_in_range;
+
+  // Write a burst only while its load is whole and its channel is not held.
+  // The rest of a burst whose channel is cut goes into a queue that the
+  // reset empties, so it is dropped too.
+  assign burst_write = state == P_BURST_ADDR && mem_keep && burst_in_range && !claim_cut && !chan_held[mem_channel];
 
   // An error report carries every dropped burst counted so far. The report is
   // decided from the state, to keep the request multiplexer off the count.
@@ -216,6 +225,7 @@ module yav1_host_parser
       claim_kind       <= 1'b0;
       claim_index      <= '0;
       claim_dropped    <= 1'b0;
+      claim_cut        <= 1'b0;
       row_low          <= '0;
       row_high         <= '0;
       burst_in_range   <= 1'b0;
@@ -241,6 +251,14 @@ module yav1_host_parser
         dropped_unreported <= dropped_unreported + 1'b1;
       if (burst_drop)
         claim_dropped <= 1'b1;
+
+      // Cut the load when either channel is held. Control grants no load
+      // while a channel reset bit is set, and the grant crosses to this side
+      // behind the bit, so a held channel seen here means a reset that
+      // started after the grant and that control answers with LOAD_ACK 0x11.
+      // The load's later bursts and fences are dropped on both channels.
+      if (claim_held && writes_enabled && chan_held != 2'b00)
+        claim_cut <= 1'b1;
 
       case (state)
         P_HEADER:
@@ -315,8 +333,9 @@ module yav1_host_parser
               REQ_LOAD_END: begin
                 claim_held     <= 1'b0;
                 writes_enabled <= 1'b0;
-                fence_done <= 2'b00;
-                state      <= P_FENCE;
+                claim_cut      <= 1'b0;
+                fence_done     <= {2{claim_cut}};
+                state          <= P_FENCE;
               end
               REQ_WRITE:
                 // follow the four descriptor words with the start itself
@@ -344,6 +363,7 @@ module yav1_host_parser
               claim_kind    <= header[8];
               claim_index   <= header[3:0];
               claim_dropped <= 1'b0;
+              claim_cut     <= 1'b0;
               row_low       <= target_low(header[8], header[3:0]);
               row_high      <= target_low(header[8], header[3:0]) + (header[8] ? 14'd1300 : 14'd1530);
             end
@@ -366,8 +386,8 @@ module yav1_host_parser
           end
 
         P_BURST_ADDR:
-          if (!mem_keep || !burst_in_range || out_free[mem_channel]) begin
-            burst_keep <= mem_keep && burst_in_range;
+          if (!burst_write || out_free[mem_channel]) begin
+            burst_keep <= burst_write;
             state      <= P_BURST_DATA;
           end
 
@@ -385,9 +405,10 @@ module yav1_host_parser
             end
           end
 
+        // drop the fence of a held channel
         P_FENCE: begin
-          fence_done <= fence_done | fence_push;
-          if ((fence_done | fence_push) == 2'b11)
+          fence_done <= fence_done | fence_push | chan_held;
+          if ((fence_done | fence_push | chan_held) == 2'b11)
             state <= P_HEADER;
         end
 

@@ -91,6 +91,7 @@ package yav1_host_pkg;
   parameter logic [7:0] ACK_IN_USE    = 8'h01;
   parameter logic [7:0] ACK_CLAIMED   = 8'h02;
   parameter logic [7:0] ACK_BAD_INDEX = 8'h03;
+  parameter logic [7:0] ACK_HELD      = 8'h04;
   parameter logic [7:0] ACK_COMPLETE  = 8'h10;
   parameter logic [7:0] ACK_CANCELLED = 8'h11;
   parameter logic [7:0] ACK_DROPPED   = 8'h12;

@@ -58,7 +58,7 @@ module yav1_sdram_channel #(
   // Resets
   // ------------------------------------------------------------------
 
-  logic chan_reset_hold;
+  logic chan_run;
   logic por_rst_n, chan_rst_n, core_seen_rst_n;
   logic flush_hold, read_fifo_rst_n;
   logic ctrl_busy;
@@ -71,16 +71,28 @@ module yav1_sdram_channel #(
   logic [31:0] pin_dq_out, pin_dq_in;
   logic        pin_dq_oe;
 
-  // Register the request so that only a flop drives the reset tree.
+  // Register the request, active low, so that a flop feeds the synchronizer.
   always_ff @(posedge clk_ctrl or negedge rst_ctrl_n)
     if (!rst_ctrl_n)
-      chan_reset_hold <= 1'b0;
+      chan_run <= 1'b1;
     else if (ce_ctrl)
-      chan_reset_hold <= chan_reset_req;
+      chan_run <= !chan_reset_req;
 
-  yav1_reset_sync por_reset  (.clk(clk_sdram), .arst_n(rst_sdram_n), .rst_n(por_rst_n));
-  yav1_reset_sync chan_reset (.clk(clk_sdram), .arst_n(rst_sdram_n & ~chan_reset_hold), .rst_n(chan_rst_n));
-  yav1_reset_sync core_seen  (.clk(clk_sdram), .arst_n(rst_core_n & chan_rst_n), .rst_n(core_seen_rst_n));
+  // Give the sdram side a flop copy of the core reset.
+  logic core_live;
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n)
+      core_live <= 1'b0;
+    else
+      core_live <= 1'b1;
+
+  // Assert the channel and core resets on the sdram clock, because the
+  // controller's power-on registers and the pin registers decode the
+  // registers that they clear.
+  yav1_reset_sync por_reset (.clk(clk_sdram), .arst_n(rst_sdram_n), .rst_n(por_rst_n));
+  yav1_sync2 chan_reset (.clk(clk_sdram), .rst_n(rst_sdram_n), .d(chan_run), .q(chan_rst_n));
+  yav1_sync2 core_seen  (.clk(clk_sdram), .rst_n(chan_rst_n), .d(core_live), .q(core_seen_rst_n));
 
   // Hold the sdram side of both read FIFOs in reset after a core reset
   // until the controller has finished or dropped every read it accepted.
@@ -132,6 +144,9 @@ module yav1_sdram_channel #(
 
   // The fill counts of the request and write FIFOs and the return FIFO's
   // ready are not needed, because the controller reserves return space.
+  // The return count can be wrong for one cycle before a core reset reaches
+  // the sdram side. A read started on it returns into a side already in
+  // reset, and the flush hold waits for that read.
   /* verilator lint_off PINCONNECTEMPTY */
   yav1_async_fifo #(.WIDTH(20), .DEPTH_LOG2(4)) request_fifo (
     .wclk(clk_core), .wrst_n(rst_core_n),
@@ -304,8 +319,8 @@ module yav1_sdram_channel #(
       ready_pending <= 1'b0;
     end else if (ce_ctrl) begin
       fence_valid   <= fence_dst_valid;
-      chan_in_reset <= !chan_ready_ctrl || chan_reset_hold || ready_pending;
-      if (chan_reset_hold)
+      chan_in_reset <= !chan_ready_ctrl || !chan_run || ready_pending;
+      if (!chan_run)
         ready_pending <= 1'b1;
       else if (!chan_ready_ctrl)
         ready_pending <= 1'b0;

@@ -15,6 +15,7 @@ module tb_bridge_x;
   logic [1:0]       usb_gpio;
   logic             host_rst_n, host_divider;
   logic [1:0]       wq_valid, out_ready;
+  logic [1:0]       chan_reset_req = 2'b00;
   logic [1:0][33:0] wq_entry;
   logic             req_valid, pkt_ready, claim_ready, flush_ack, timeout_ready, timed_out;
   reg_req_t         req;
@@ -43,6 +44,7 @@ module tb_bridge_x;
     .wq_valid           (wq_valid),
     .wq_ready           (2'b11),
     .wq_entry           (wq_entry),
+    .chan_reset_req     (chan_reset_req),
     .core_clk           (core_clk),
     .core_ce            (1'b1),
     .core_rst_n         (por_n),

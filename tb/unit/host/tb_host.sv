@@ -101,6 +101,7 @@ module tb_host;
     .wq_valid           (wq_valid),
     .wq_ready           (wq_ready),
     .wq_entry           (wq_entry),
+    .chan_reset_req     (chan_reset_req),
     .core_clk           (core_clk),
     .core_ce            (1'b1),
     .core_rst_n         (core_rst_n),

@@ -105,7 +105,7 @@ module yav1_ooc_host_path
     .host_reset_req, .host_rst_n, .host_divider,
     .usb_data, .usb_be, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_oe_n, .usb_wr_n,
     .usb_siwu_n, .usb_wakeup_n, .usb_reset_n, .usb_gpio,
-    .wq_valid, .wq_ready, .wq_entry,
+    .wq_valid, .wq_ready, .wq_entry, .chan_reset_req,
     .core_clk   (clk_core),
     .core_ce    (ce_core),
     .core_rst_n (rst_core_n),
