@@ -1,7 +1,7 @@
 Clock and reset plan
 ====================
 
-The FPGA image has three clocks that are asynchronous to each other. One PLL, fed by the 25 MHz board oscillator, makes the 100 MHz sdram clock and the 50 MHz core clock. The USB FIFO bridge chip drives the 100 MHz host clock on ``usb_clk``. The control domain is the core clock with an enable in every second cycle, so it is not a clock of its own in the FPGA build. Every domain has an active-low reset that is asserted asynchronously and released on the domain's own clock.
+The FPGA image has three clocks that are asynchronous to each other. One PLL, fed by the 25 MHz board oscillator, makes the 100 MHz sdram clock and the 50 MHz core clock. The USB FIFO bridge chip drives the 100 MHz host clock on ``usb_clk``. The control domain is the core clock with an enable in every second cycle, so it is not a clock of its own in the FPGA build. Every domain has an active-low reset that is released on the domain's own clock. The channel resets are also asserted on the sdram clock, and every other reset is asserted asynchronously.
 
 The figures below are taken from the RTL (``rtl/fpga/yav1_fpga_top.sv``, ``rtl/yav1_subsystem.sv`` and the units they name) and from the specification. `Where the RTL and the documents differ`_ lists every disagreement found.
 
@@ -102,7 +102,7 @@ Note that the two-flop synchronizers of the control domain (``u_control.u_sync``
 Resets
 ------
 
-The power-on reset ``arst_n`` is the AND of the PLL ``LOCK`` and the ``board_reset_n`` pin, formed in ``yav1_fpga_top``. Every domain reset is derived from it through a ``yav1_reset_sync`` on the domain's own clock, which asserts at once and releases on the second rising edge after its input rises.
+The power-on reset ``arst_n`` is the AND of the PLL ``LOCK`` and the ``board_reset_n`` pin, formed in ``yav1_fpga_top``. Every domain reset is derived from it through a ``yav1_reset_sync`` on the domain's own clock, which asserts at once and releases on the second rising edge after its input rises. The channel resets are the exception and are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -125,24 +125,28 @@ The power-on reset ``arst_n`` is the AND of the PLL ``LOCK`` and the ``board_res
      - ``u_sdram_reset`` and each channel's ``por_reset`` on the sdram clock
    * - SDRAM channel A or B
      - ``chan_rst_n`` of ``u_sdram_a`` or ``u_sdram_b``
-     - sdram power-on reset, or ``chan_reset_hold`` high. This register on the control enable holds ``CONTROL.channel_a_reset`` or ``channel_b_reset``
-     - The channel's ``chan_reset`` on the sdram clock
+     - sdram power-on reset at once, or ``chan_run`` low two sdram edges later. This register on the control enable holds the inverse of ``CONTROL.channel_a_reset`` or ``channel_b_reset``
+     - The channel's ``chan_reset``, a two-flop synchronizer on the sdram clock
    * - Host, power-on
      - ``por_host_n``
      - ``arst_n`` low
-     - ``u_por_sync`` on ``usb_clk``. It resets only the clock monitor counter
+     - ``u_por_sync`` on ``usb_clk``. It resets the clock monitor counter, the packet time-out copy and the host side of its handshake
    * - Host
      - ``host_rst_n``
      - ``arst_n`` low or ``host_reset_req`` high, which control holds while the link is not up
      - ``u_host_sync`` on ``usb_clk``
    * - Each side of a FIFO or handshake
-     - Inside ``yav1_async_fifo`` and ``yav1_handshake``
-     - Either side's reset low
-     - A synchronizer per side on that side's clock, fed with the AND of both resets
+     - Inside ``yav1_async_fifo``, ``yav1_deep_fifo`` and ``yav1_handshake``, one ``yav1_reset_handshake`` per side
+     - The side's own reset low at once, or the other side's reset two edges of this side's clock later
+     - This side's clock, once its own reset is released, the other side has been seen held since, and the other side no longer requests a reset
 
-Because both sides of a crossing element take the AND of both resets, a reset of one side flushes the other side too, with no clock needed on either. A side leaves reset only after both resets have been released, two of its own edges later. While a side is in reset its ``ready`` and ``valid`` are low, so no port accepts a transfer while the logic behind it is in reset.
+A reset of one side of a crossing element reaches the other side only through a two-flop synchronizer on the other side's clock, so every flag that logic outside that reset decodes changes on its own clock. The side that resets first keeps its reset request up until it has seen the other side held, and leaves reset only then. A side whose clock is stopped therefore keeps its partner closed until its clock returns and it has taken the reset. While a side is in reset its ``ready`` and ``valid`` are low, so no port accepts a transfer while the logic behind it is in reset.
 
-The read FIFOs of each channel have one more hold. After a core reset, their sdram sides stay in reset (``flush_hold``) until the controller has finished or dropped every read that it accepted, and their core sides follow, so no stale word reaches the core.
+The later side can still move up to two words in its last two clock edges before its reset, and those words were written before the reset. It never takes the other side's cleared pointer or toggle for new words or free space. The partner clears its pointers no earlier than its reset request, both pass a two-flop synchronizer, and the flags are registered one stage behind the pointer synchronizer (the handshake compares its toggles one register behind theirs). In the worst case the reset therefore clears a flag in the same edge that first loads a compare with a cleared pointer, and no other register ever samples it. The unregistered fill counts can show such a compare for one cycle, and each reader tolerates it. The controller may start one read into a return FIFO whose sdram side is about to reset, the freeze decision can change for one control cycle during a host reset, and the bridge's output priority for one host cycle during a core reset.
+
+The host reset is the one reset that clears a side at once while the logic that decodes the side's flags runs on it too. It clears the bridge, the parser, the transmitter and the host sides of their FIFOs together, which also covers a stopped ``usb_clk``. The core and channel resets reach the host sides only through the handshakes, and the host side of the packet time-out handshake takes the host power-on reset, like the copy that decodes its valid.
+
+The read FIFOs of each channel have one more hold. After a core reset, their sdram sides stay in reset (``flush_hold``) until the controller has finished or dropped every read that it accepted, and their core sides follow, so no stale word reaches the core. The core reset reaches ``flush_hold`` through ``core_seen``, a two-flop synchronizer on the sdram clock of a flop copy of the core reset.
 
 The SDRAM pin registers and the refresh keeper take the power-on reset only, because the keeper drives the command pins and keeps refreshing while a channel reset holds the controller.
 
@@ -220,7 +224,7 @@ Each reset must be tested alone, in mid-traffic, and with an access in the first
 Clock crossings
 ---------------
 
-Every path between two of the three clocks, except one listed exception, goes through one of four elements of ``rtl/common``: a dual-clock FIFO with Gray pointers (``yav1_async_fifo``), a request and acknowledge handshake (``yav1_handshake``), a two-flop synchronizer (``yav1_sync2``) or a reset synchronizer (``yav1_reset_sync``). The Clock crossings document lists each instance with its direction and routed bound, and describes ``make check-crossings``, which finds every crossing in the netlist.
+Every path between two of the three clocks, except one listed exception, goes through one of four elements of ``rtl/common``: a dual-clock FIFO with Gray pointers (``yav1_async_fifo``), a request and acknowledge handshake (``yav1_handshake``), a two-flop synchronizer (``yav1_sync2``) or a reset synchronizer (``yav1_reset_sync``). Each FIFO and handshake passes the resets of its sides through a ``yav1_reset_handshake`` per side. The Clock crossings document lists each instance with its direction and routed bound, and describes ``make check-crossings``, which finds every crossing in the netlist.
 
 .. list-table::
    :header-rows: 1
@@ -230,19 +234,21 @@ Every path between two of the three clocks, except one listed exception, goes th
    * - host, control
      - Register request FIFO, host-clock monitor bit and flush acknowledge (two-flop)
    * - control, host
-     - Claim result and control packet FIFOs, flush request and frame start toggle (two-flop), host reset request (reset synchronizer). The frame number is sampled without a synchronizer of its own, the one listed exception
+     - Claim result and control packet FIFOs, flush request and frame start toggle (two-flop), channel reset bits to the parser (two-flop), host reset request (reset synchronizer). The frame number is sampled without a synchronizer of its own, the one listed exception
    * - core, host
      - Output FIFO per lane
    * - host, core
      - ``lane_wait`` (two-flop)
    * - core, sdram
-     - Read request FIFO per channel, core reset (reset synchronizer)
+     - Read request FIFO per channel, core reset (two-flop ``core_seen``)
    * - sdram, core and control
      - Read return FIFO per channel, fence completion handshake per channel, channel live and initialisation done (two-flop)
    * - control, sdram
-     - Channel reset request, a register and then a reset synchronizer
+     - Channel reset request, a register and then a two-flop synchronizer
    * - host, sdram
      - Write queue FIFO per channel
+   * - every FIFO and handshake
+     - Each side's reset request and held flag to the other side (two-flop, in ``yav1_reset_handshake``)
    * - pins
      - ``trigger_in`` (two-flop in control), ``board_reset_n`` and the PLL lock (reset synchronizer in every domain)
 

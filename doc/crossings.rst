@@ -42,6 +42,13 @@ Every crossing is built from the shared library in ``rtl/common``.
   ``sync_meta`` so that the checks can find it.
 * ``yav1_reset_sync`` asserts a reset at once and releases it on the second
   edge of its own clock.
+* ``yav1_reset_handshake`` resets one side of a FIFO or handshake. It takes
+  the side's own reset at once and the other side's reset request through a
+  two-stage synchronizer (``sync_meta``, ``sync_out``) on the side's own
+  clock, and it passes the other side's held flag through a ``yav1_sync2``.
+  A reset from another clock therefore never clears a flag that logic
+  outside that reset decodes. The Clock and reset plan, section "Resets",
+  explains why the later side never takes a cleared pointer for data.
 
 Crossings in the design
 -----------------------
@@ -104,6 +111,12 @@ synchronizers is missing from the synthesized netlist.
      - Handshake
      -
      -
+   * - ``u_bridge.u_channel_sync`` (channel reset bits to the parser)
+     - core
+     - host
+     - ``yav1_sync2``
+     -
+     -
    * - ``u_control.u_sync`` (divider, packet time-out, flush acknowledge, channel reset)
      - host, sdram
      - core
@@ -161,11 +174,14 @@ with the control reset, because the replay capture must keep running through
 a core reset. The capture unit (``u_capture``) reads core, control and read
 port signals on that same clock, so it adds no other crossing.
 
-Each reset synchronizer that takes a raw reset from another
-domain is listed by the check under reset release, as in this line from the
-netlist report::
-
-    core   sdram     2  u_subsystem.u_sdram_a.request_fifo.rside_reset (ok)
+Every FIFO and handshake also carries each side's reset request and held
+flag to the other side, through the two-stage synchronizers of its
+``wside_reset`` and ``rside_reset`` (``src_reset`` and ``dst_reset`` in a
+handshake). These are data crossings, so the check lists them with the
+synchronizers, for example ``u_subsystem.u_sdram_a.write_fifo.rside_reset``
+from host to sdram. An asynchronous reset crosses a clock only into a domain
+reset synchronizer, for example ``u_bridge.u_host_sync``, which takes the
+host reset request from control.
 
 Checking the crossings
 ----------------------

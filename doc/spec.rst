@@ -87,7 +87,7 @@ The next reference can load while a frame runs, because nine physical slots hold
 Load claims
 ~~~~~~~~~~~
 
-A load must claim its slot or region (its target) before its first write. The host bridge passes ``LOAD_BEGIN`` to the control domain and reads no further packet until the answer is back. The sequencer grants the claim (``LOAD_ACK`` 0x00) only when no other claim is held, the target is not still loading, and the running or starting frame does not reference it. A granted claim clears the target's valid bit, sets ``SLOT_LOADING`` and gives the load the next load number, which the grant carries and the control domain records for the target. A refused claim (0x01 to 0x03) leaves the target as it was. The bridge then drops the ``MEM_WRITE`` packets that follow and sets ``ERROR.write_without_claim`` until the next granted ``LOAD_BEGIN``. A refused load therefore never writes a word, and a frame that runs on the target is never disturbed.
+A load must claim its slot or region (its target) before its first write. The host bridge passes ``LOAD_BEGIN`` to the control domain and reads no further packet until the answer is back. The sequencer grants the claim (``LOAD_ACK`` 0x00) only when no other claim is held, the target is not still loading, the running or starting frame does not reference it, and no channel reset bit is set. A granted claim clears the target's valid bit, sets ``SLOT_LOADING`` and gives the load the next load number, which the grant carries and the control domain records for the target. A refused claim (0x01 to 0x04) leaves the target as it was. The bridge then drops the ``MEM_WRITE`` packets that follow and sets ``ERROR.write_without_claim`` until the next granted ``LOAD_BEGIN``. A refused load therefore never writes a word, and a frame that runs on the target is never disturbed.
 
 The claim is held from ``LOAD_BEGIN`` to ``LOAD_END``. ``LOAD_END`` queues one fence entry with the load number, kind and index into each channel's write queue, behind the load's last burst, and releases the claim, so the next load can begin while the fences travel. The bridge also stamps each burst address entry with the load number. Each controller reports a fence to the control domain when every entry before it has been written to the SDRAM. A fence counts only if its target is loading and its load number is the target's recorded number. When the load has ended and both fences have counted, the target becomes valid and ``LOAD_ACK`` 0x10 is sent. The host's packets carry no tag, and header bits ``[23:16]`` of ``LOAD_BEGIN`` and ``LOAD_END`` are ignored.
 
@@ -96,7 +96,7 @@ The bridge checks every burst of a granted load against the rows of its target i
 Fences and channel resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The start of a channel reset flushes that channel's write queue, so it cancels every open load, that is every loading target. The target stays invalid, ``STATUS.reload_needed`` is set and ``LOAD_ACK`` 0x11 is sent. A load granted while a channel is held in reset is not cancelled, because the closed write queue takes none of its entries until the channel is back. A host reset, after a link loss or a packet time-out, cancels every open load without ``LOAD_ACK``, because the host reset flushes both write queues and the link is down. A core reset or an ``ABORT`` cancels no load, because loads never pass through the core. The fences of a cancelled or refused load never count, because they carry a load number that is no longer the target's. Only a later load of the target can make it valid again.
+The start of a channel reset flushes that channel's write queue, so it cancels every open load, that is every loading target. The target stays invalid, ``STATUS.reload_needed`` is set and ``LOAD_ACK`` 0x11 is sent. The bridge drops the cancelled load's later bursts and fences on both channels. A ``LOAD_BEGIN`` while a channel reset bit is set is refused with 0x04, so no load is granted into a held channel, and the bridge drops every write queue entry of a held channel instead of waiting for its queue. A host reset, after a link loss or a packet time-out, cancels every open load without ``LOAD_ACK``, because the host reset flushes both write queues and the link is down. A core reset or an ``ABORT`` cancels no load, because loads never pass through the core. The fences of a cancelled or refused load never count, because they carry a load number that is no longer the target's. Only a later load of the target can make it valid again.
 
 Writes of a cancelled load that are still queued are harmless. They reach the SDRAM in queue order before any write of a later load, and the target is invalid until that later load completes.
 

@@ -100,25 +100,52 @@ module tb_crossing;
     end
   end
 
-  // Words must arrive in order within one epoch, and never from an old one.
+  // Words must arrive in order within one epoch. A word of the epoch before
+  // may still be taken in the first two read clock edges of a new one,
+  // because a write side reset reaches the read side through two stages.
+  int  rclk_edges_in_epoch = 0;
+  bit  late_word;
+
+  always @(negedge rclk) rclk_edges_in_epoch++;
+
+  function automatic bit from_old_epoch(input logic [3:0] word_epoch);
+    if (word_epoch == epoch)
+      return 0;
+    if (word_epoch == epoch - 1'b1 && rclk_edges_in_epoch <= 2) begin
+      late_word = 1;
+      return 0;
+    end
+    return 1;
+  endfunction
+
   always @(posedge rclk) begin
+    late_word = 0;
     if (r_valid && r_ready) begin
-      if (r_data[15:12] != epoch)
+      if (from_old_epoch(r_data[15:12]))
         fail($sformatf("FIFO word %04h from an old epoch after a flush", r_data));
+      else if (late_word)
+        ;
       else if (fifo_synced && r_data[11:0] != 12'(fifo_next))
         fail($sformatf("FIFO word %04h, expected sequence %0d", r_data, fifo_next));
-      fifo_next   = int'(r_data[11:0]) + 1;
-      fifo_synced = 1;
-      fifo_seen++;
+      if (!late_word) begin
+        fifo_next   = int'(r_data[11:0]) + 1;
+        fifo_synced = 1;
+        fifo_seen++;
+      end
     end
+    late_word = 0;
     if (dst_valid && dst_ready) begin
-      if (dst_data[15:12] != epoch)
+      if (from_old_epoch(dst_data[15:12]))
         fail($sformatf("handshake word %04h from an old epoch after a flush", dst_data));
+      else if (late_word)
+        ;
       else if (hs_synced && dst_data[11:0] != 12'(hs_next))
         fail($sformatf("handshake word %04h, expected sequence %0d", dst_data, hs_next));
-      hs_next   = int'(dst_data[11:0]) + 1;
-      hs_synced = 1;
-      hs_seen++;
+      if (!late_word) begin
+        hs_next   = int'(dst_data[11:0]) + 1;
+        hs_synced = 1;
+        hs_seen++;
+      end
     end
     r_ready   <= $urandom % 3 != 0;
     dst_ready <= $urandom % 2 == 0;
@@ -174,8 +201,10 @@ module tb_crossing;
     end else if (beat_r_ready) begin
       if (!beat_r_valid)
         fail($sformatf("beat %0d of a burst not yet crossed when its burst entry had", beat_index));
-      else if (beat_r_data[63:60] != epoch || beat_r_data[31:28] != epoch)
+      else if (beat_r_data[63:60] != beat_r_data[31:28] || from_old_epoch(beat_r_data[63:60]))
         fail($sformatf("beat %016h from an old epoch after a flush", beat_r_data));
+      else if (beat_r_data[63:60] != epoch)
+        ;
       else begin
         if (beat_index == 0 && burst_synced && int'(beat_r_data[27:16]) != (burst_next % 4096))
           fail($sformatf("burst %0d, expected %0d", beat_r_data[27:16], burst_next % 4096));
@@ -195,14 +224,25 @@ module tb_crossing;
   end
 
   // ------------------------------------------------------------------
-  // Port rules, sampled away from the edges
+  // Port rules, sampled away from the edges. A side closes at once on its
+  // own reset and by its second clock edge after its partner's, and never
+  // opens while either reset is held. Opening in that window would mean
+  // that it took the partner's cleared pointer or toggle for new words or
+  // free space.
   // ------------------------------------------------------------------
+
+  int wclk_edges_in_read_reset = 0, rclk_edges_in_write_reset = 0;
+
+  always @(posedge wclk) wclk_edges_in_read_reset  = rrst_n ? 0 : wclk_edges_in_read_reset + 1;
+  always @(posedge rclk) rclk_edges_in_write_reset = wrst_n ? 0 : rclk_edges_in_write_reset + 1;
 
   always @(negedge wclk) begin
     if (ahead_w_ready !== w_ready || ahead_wr_count !== wr_count)
       fail("read-ahead FIFO write side differs from the direct FIFO");
-    if ((!wrst_n || !rrst_n) && w_ready)   fail("FIFO write ready with a side in reset");
-    if ((!wrst_n || !rrst_n) && src_ready) fail("handshake source ready with a side in reset");
+    if ((!wrst_n || wclk_edges_in_read_reset >= 2) && w_ready)
+      fail("FIFO write ready with a side in reset");
+    if ((!wrst_n || wclk_edges_in_read_reset >= 2) && src_ready)
+      fail("handshake source ready with a side in reset");
     if (wr_count > 8)                      fail($sformatf("fill count %0d", wr_count));
   end
 
@@ -210,11 +250,21 @@ module tb_crossing;
     if (ahead_r_valid !== r_valid || (r_valid && ahead_r_data !== r_data))
       fail($sformatf("read-ahead FIFO gives valid %b data %04h, direct FIFO valid %b data %04h",
                      ahead_r_valid, ahead_r_data, r_valid, r_data));
-    if ((!wrst_n || !rrst_n) && r_valid)   fail("FIFO read valid with a side in reset");
-    if ((!wrst_n || !rrst_n) && dst_valid) fail("handshake destination valid with a side in reset");
-    if ((!wrst_n || !rrst_n) && (beat_r_valid || burst_r_valid))
+    if ((!rrst_n || rclk_edges_in_write_reset >= 2) && r_valid)
+      fail("FIFO read valid with a side in reset");
+    if ((!rrst_n || rclk_edges_in_write_reset >= 2) && dst_valid)
+      fail("handshake destination valid with a side in reset");
+    if ((!rrst_n || rclk_edges_in_write_reset >= 2) && (beat_r_valid || burst_r_valid))
       fail("return crossing valid with a side in reset");
   end
+
+  // A side must not open before its partner has been held, even when the
+  // partner's clock is stopped.
+  bit write_closed_expected = 0;
+
+  always @(negedge wclk)
+    if (write_closed_expected && (w_ready || src_ready))
+      fail("write side open before the read side has been reset");
 
   // ------------------------------------------------------------------
   // Cases
@@ -240,6 +290,7 @@ module tb_crossing;
   // Start a new epoch while every side is in reset.
   task automatic new_epoch();
     epoch        = epoch + 1'b1;
+    rclk_edges_in_epoch = 0;
     fifo_synced  = 0;
     hs_synced    = 0;
     burst_synced = 0;
@@ -321,8 +372,9 @@ module tb_crossing;
     end_case("stopped_clock_held_reset");
 
     // Stop the read clock with its side running, then reset the write
-    // side. The read pointers clear at once, and the read side opens again
-    // when its clock returns.
+    // side. The read side takes the reset on its own clock, so the write
+    // side stays closed until the read clock returns, and no word from
+    // before the reset is read after it.
     begin_case("stopped_clock_running_side");
     run_traffic(2_000, "before");
     @(negedge rclk);
@@ -331,11 +383,12 @@ module tb_crossing;
     wrst_n = 0;
     new_epoch();
     #20;
-    if (fifo.rptr_gray != '0 || fifo.rside_rst_n || beat_fifo.rptr_gray != '0 || beat_fifo.rside_rst_n ||
-        burst_fifo.rptr_gray != '0 || burst_fifo.rside_rst_n)
-      fail("read side not reset while its clock is stopped");
+    if (!fifo.rside_rst_n || !beat_fifo.rside_rst_n || !burst_fifo.rside_rst_n || !handshake.dst_side_rst_n)
+      fail("read side reset with no read clock edge");
     @(posedge wclk) wrst_n <= 1;
+    write_closed_expected = 1;
     #300;
+    write_closed_expected = 0;
     rclk_run = 1;
     run_traffic(4_000, "after");
     end_case("stopped_clock_running_side");
