@@ -204,6 +204,226 @@ def trace_sources(netlist, elements, output_owner):
     return sources
 
 
+def primary_name(source):
+    kind, name, index = source
+    return f"{name}[{index}]" if kind == "pin" else f"{name}.{index}"
+
+
+class RegisterNames:
+    """Readable register names for a netlist whose register nets were renamed by mapping."""
+
+    def __init__(self, netlist):
+        self.netlist = netlist
+        # Guess the module file of every instance from the registers whose data
+        # input nets are named in it. Output nets are often named after the port
+        # of the next instance, so they are not counted.
+        votes = collections.defaultdict(collections.Counter)
+        for name, cell in netlist.cells.items():
+            file = self.source_file(name)
+            if cell["type"] != "TRELLIS_FF" or not file or file.startswith("/"):
+                continue
+            for label in netlist.bit_names.get(cell["connections"]["DI"][0], []):
+                votes[parent(label)][file] += 1
+        self.module_file = {instance: count.most_common(1)[0][0] for instance, count in votes.items()}
+        self.cache = {}
+
+    def source_file(self, cell):
+        where = self.netlist.cells[cell]["attributes"].get("src", "").split("|")[0]
+        return where.split(":")[0]
+
+    def source_line(self, cell):
+        where = self.netlist.cells[cell]["attributes"].get("src", "").split("|")[0]
+        match = re.match(r"^([^:]+):(\d+)", where)
+        return f"{match.group(1)}:{match.group(2)}" if match else "no source line"
+
+    def describe(self, key, element):
+        """Instance, register name and source line of one flip-flop."""
+        if key not in self.cache:
+            self.cache[key] = self.work_out(key, element)
+        return self.cache[key]
+
+    def work_out(self, key, element):
+        if element["kind"] != "TRELLIS_FF":
+            return parent(element["name"]), element["name"], ""
+        cell = self.netlist.cells[key]
+        file = self.source_file(key)
+
+        # take the deepest instance of the same file, by the data input first
+        candidates = [a for p in ("DI", "Q", "LSR") for bit in cell["connections"].get(p, [])
+                      for a in sorted(self.netlist.bit_names.get(bit, []), key=name_rank)] + [key]
+        instance = None
+        for label in candidates:
+            parts = re.sub(r"\[\d+\]$", "", label).split(".")
+            instance = next((".".join(parts[:depth]) for depth in range(len(parts) - 1, -1, -1)
+                             if self.module_file.get(".".join(parts[:depth])) == file), None)
+            if instance is not None:
+                break
+        if instance is None:
+            instance = parent(element["name"])
+
+        # name the register by its own net, or by the net its cell was named after
+        name = None
+        for label in sorted(element["aliases"], key=name_rank):
+            base = re.sub(r"\[\d+\]$", "", label)
+            if not MAPPED_NAME.search(label) and parent(base) == instance:
+                name = base.rsplit(".", 1)[-1]
+                break
+        match = re.match(r"^(.*?)(\w+?)_TRELLIS_FF_Q(_\d+)?$", key)
+        if name is None and match and parent(match.group(1) + "x") == instance and not MAPPED_NAME.search(match.group(2) + "_"):
+            name = match.group(2)
+        name = name or "register"
+        return instance, f"{instance}.{name}" if instance else name, self.source_line(key)
+
+
+def register_label(names, elements, key):
+    if key not in elements:
+        return primary_name(key)
+    stages = [a for a in elements[key]["aliases"] if re.search(r"\.sync_(meta|out)$", a)]
+    if stages:
+        return " = ".join(stages)
+    instance, name, line = names.describe(key, elements[key])
+    if name.endswith("register"):
+        return f"{name} {key} ({line})"
+    return f"{name} ({line})"
+
+
+def find_reset_crossings(netlist, elements, output_owner, sources):
+    """Registers that decode a register cleared by an assertion that is asynchronous to them."""
+    memo = {}
+
+    # trace reset nets back to registers, pins and PLL outputs
+    def reset_sources(root):
+        if isinstance(root, str):
+            return frozenset()
+        stack = [root]
+        on_stack = set()
+        while stack:
+            bit = stack[-1]
+            if bit in memo:
+                stack.pop()
+                continue
+            driver = netlist.driver.get(bit)
+            inputs = []
+            if bit in output_owner:
+                memo[bit] = frozenset([output_owner[bit]])
+            elif driver is None:
+                memo[bit] = frozenset()
+            elif driver[0] == "pin":
+                memo[bit] = frozenset([("pin", driver[1], driver[2])])
+            elif netlist.cells[driver[0]]["type"] not in COMBINATIONAL:
+                memo[bit] = frozenset([("cell", driver[0], driver[1])])
+            else:
+                cell = netlist.cells[driver[0]]
+                inputs = [b for p, bs in cell["connections"].items()
+                          if cell["port_directions"][p] == "input" for b in bs if not isinstance(b, str)]
+            if bit in memo:
+                stack.pop()
+                continue
+            on_stack.add(bit)
+            pending = [b for b in inputs if b not in memo and b not in on_stack]
+            if pending:
+                stack.extend(pending)
+                continue
+            memo[bit] = frozenset().union(*(memo.get(b, frozenset()) for b in inputs))
+            on_stack.discard(bit)
+            stack.pop()
+        return memo[root]
+
+    reset_of = {key: frozenset().union(*(reset_sources(b) for b in e["async_reset"]))
+                for key, e in elements.items() if e["async_reset"]}
+    reset_of = {key: found for key, found in reset_of.items() if found}
+
+    # Find the stages that can only release, so that their clock edge never
+    # starts an assertion. A reset synchronizer stage loads the constant
+    # opposite to its reset value, or a stage of the same kind on the same reset.
+    release_only = set()
+    changed = True
+    while changed:
+        changed = False
+        for key in reset_of:
+            if key in release_only or elements[key]["kind"] != "TRELLIS_FF":
+                continue
+            cell = netlist.cells[key]
+            cleared = "1" if cell["parameters"].get("REGSET", "RESET").strip() == "SET" else "0"
+            data = cell["connections"]["DI"][0]
+            if isinstance(data, str):
+                stage = data in ("0", "1") and data != cleared
+            else:
+                before = output_owner.get(data)
+                stage = before in release_only and \
+                    netlist.cells[before]["connections"]["LSR"] == cell["connections"]["LSR"] and \
+                    netlist.cells[before]["parameters"].get("REGSET") == cell["parameters"].get("REGSET")
+            if stage:
+                release_only.add(key)
+                changed = True
+
+    # collect the origins of every assertion, through any number of asynchronous resets
+    origin_memo = {}
+
+    def origins(source):
+        if source in origin_memo:
+            return origin_memo[source]
+        if source not in elements:
+            origin_memo[source] = frozenset([source])
+            return origin_memo[source]
+        found = set() if source in release_only else {source}
+        origin_memo[source] = frozenset(found)
+        for before in reset_of.get(source, ()):
+            found |= origins(before)
+        origin_memo[source] = frozenset(found)
+        return origin_memo[source]
+
+    cleared_by = {key: frozenset().union(*(origins(s) for s in found)) for key, found in reset_of.items()}
+
+    # Pins and PLL outputs that clear every register with a reset form the
+    # power-on reset. No domain runs through it, so it is not judged.
+    primaries = {o for found in cleared_by.values() for o in found if o not in elements}
+    power_on = {o for o in primaries if all(o in found for found in cleared_by.values())}
+
+    hazards = {}
+    for key, found in reset_of.items():
+        pairs = [(s, o) for s in sorted(found, key=str) for o in sorted(origins(s) - power_on, key=str)]
+        if pairs:
+            hazards[key] = pairs
+
+    findings = []
+    for key, element in elements.items():
+        if element["kind"] not in ("TRELLIS_FF", "ODDRX1F") or element["domain"] == "none":
+            continue
+        decoded = set()
+        for bit in element["inputs"]:
+            decoded |= sources(bit)
+        # A register without a reset holds data for the registers with a reset
+        # that it decodes, so it takes the assertions that clear all of them.
+        own = cleared_by.get(key)
+        if own is None:
+            neighbours = {n for n in decoded if n in cleared_by and elements[n]["domain"] == element["domain"]}
+            shared = collections.Counter(o for n in neighbours for o in cleared_by[n])
+        first_stage = element["kind"] == "TRELLIS_FF" and \
+            any(re.search(r"\.sync_meta(\[\d+\])?$", a) for a in element["aliases"])
+        data_driver = output_owner.get(netlist.cells[key]["connections"]["DI"][0]) if first_stage else None
+        for source in decoded & hazards.keys():
+            # skip a first stage driven straight from the register, which resolves any change
+            if first_stage and data_driver == source:
+                continue
+            if key not in cleared_by:
+                inside = source in neighbours
+                others = len(neighbours) - inside
+                own = {o for o, n in shared.items() if others and n - (inside and o in cleared_by[source]) == others}
+            for reset, origin in hazards[source]:
+                if origin in own:
+                    continue
+                if origin in elements and elements[origin]["domain"] == element["domain"]:
+                    continue
+                findings.append((source, reset, origin, key))
+    return findings, power_on
+
+
+def parent(label):
+    base = re.sub(r"\[\d+\]$", "", label)
+    return base.rsplit(".", 1)[0] if "." in base else ""
+
+
 def instance_of(label):
     base = re.sub(r"\[\d+\]$", "", label)
     return base.rsplit(".", 1)[0] if "." in base else base
@@ -374,6 +594,37 @@ def main():
         print(f"{src:6} {dst:6} {n:4}  {instance} ({verdict})")
     print()
 
+    # find registers that see a register of another reset domain change off their clock
+    print("check-crossings: tracing reset assertions")
+    register_names = RegisterNames(netlist)
+    findings, power_on = find_reset_crossings(netlist, elements, output_owner, sources)
+    print("check-crossings: power-on reset from " + (", ".join(sorted(primary_name(p) for p in power_on)) or "nothing"))
+
+    # group the findings by reset, with the registers it clears and those that decode them
+    cases = collections.defaultdict(lambda: dict(origins=set(), cleared=collections.defaultdict(set),
+                                                 decoders=collections.defaultdict(set)))
+    for source, reset, origin, dest in findings:
+        case = cases[(register_label(register_names, elements, reset), elements[source]["domain"])]
+        case["origins"].add(register_label(register_names, elements, origin) +
+                            f" ({elements[origin]['domain'] if origin in elements else 'pin'})")
+        case["cleared"][register_names.describe(source, elements[source])].add(source)
+        case["decoders"][register_names.describe(dest, elements[dest]) + (elements[dest]["domain"],)].add(dest)
+    reset_crossings = []
+    for (reset, domain), case in sorted(cases.items()):
+        print(f"check-crossings: reset crossing: {reset} ({domain}) asserts from {', '.join(sorted(case['origins']))}, "
+              f"and registers that it does not clear decode what it clears")
+        cleared = [dict(register=n, line=l, bits=len(k)) for (i, n, l), k in sorted(case["cleared"].items())]
+        decoders = [dict(register=n, line=l, clock=c, bits=len(k))
+                    for (i, n, l, c), k in sorted(case["decoders"].items())]
+        for item in cleared:
+            print(f"    cleared {item['register']} ({item['line']}), {item['bits']} bits")
+        for item in decoders:
+            print(f"    decoder {item['register']} ({item['line']}, {item['clock']}), {item['bits']} bits")
+        reset_crossings.append(dict(reset=reset, clock=domain, origins=sorted(case["origins"]),
+                                    cleared=cleared, decoders=decoders))
+    print(f"check-crossings: {len(reset_crossings)} reset crossings")
+    print()
+
     bad = [r for r in results if r["verdict"] != "ok"]
     bad_resets = [r for r in reset_results if r["verdict"] != "ok"]
     for r in bad[:40]:
@@ -403,7 +654,7 @@ def main():
 
     if args.json_out:
         with open(args.json_out, "w") as handle:
-            json.dump(dict(crossings=results, resets=reset_results), handle, indent=1)
+            json.dump(dict(crossings=results, resets=reset_results, reset_crossings=reset_crossings), handle, indent=1)
 
     pairs = collections.Counter((r["source_clock"], r["dest_clock"]) for r in results)
     summary = ", ".join(f"{s}->{d} {n}" for (s, d), n in sorted(pairs.items()))
@@ -411,8 +662,9 @@ def main():
           f"{len(groups)} groups, {len(reset_results)} reset bits")
     if not results:
         fail("no crossing found, so the netlist cannot be the whole design")
-    if bad or bad_resets or frozen or absent or any(r["used"] == 0 for r in exceptions):
+    if bad or bad_resets or reset_crossings or frozen or absent or any(r["used"] == 0 for r in exceptions):
         fail(f"{len(bad)} unsynchronized crossing bits, {len(bad_resets)} unsynchronized reset bits, "
+             f"{len(reset_crossings)} reset crossings, "
              f"{len(frozen)} registers on an undriven or constant clock, {len(absent)} required crossings missing")
     print("check-crossings: structural PASS")
 
