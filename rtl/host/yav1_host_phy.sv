@@ -86,11 +86,16 @@ module yav1_host_phy #(
   /* verilator lint_on PINCONNECTEMPTY */
 
   // Register the receive flag and data once more in the fabric, because the
-  // input cells span the whole top side and feed the receive buffer.
-  always_ff @(posedge clk) begin
-    rxf_q  <= rxf_pad;
-    data_q <= data_pad;
-  end
+  // input cells span the whole top side and feed the receive buffer. The
+  // data copy takes the host reset of the input cells that it samples.
+  always_ff @(posedge clk)
+    rxf_q <= rxf_pad;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      data_q <= '0;
+    else
+      data_q <= data_pad;
 
   // Delay the strobes by three cycles, so that they line up with the rxf_n and
   // data samples of the chip edge that saw them.

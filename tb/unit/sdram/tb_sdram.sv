@@ -327,10 +327,18 @@ module tb_sdram #(
   // ------------------------------------------------------------------
 
   // Sample half a cycle away from the edges that the testbench drives on.
+  // A channel reset reaches the core and host ports through a two-stage
+  // synchronizer on their own clocks, so each port must close by its second
+  // edge in the reset and stay closed.
+  int core_edges_in_channel_reset = 0, host_edges_in_channel_reset = 0;
+
+  always @(posedge clk_core) core_edges_in_channel_reset = dut.chan_rst_n ? 0 : core_edges_in_channel_reset + 1;
+  always @(posedge clk_host) host_edges_in_channel_reset = dut.chan_rst_n ? 0 : host_edges_in_channel_reset + 1;
+
   always @(negedge clk_core) begin
     if (!rst_core_n && rd_req_ready)
       fail("read port ready in core reset");
-    if (!dut.chan_rst_n && rd_req_ready)
+    if (core_edges_in_channel_reset >= 2 && rd_req_ready)
       fail("read port ready in channel reset");
     if (!rst_core_n && rd_ret_valid)
       fail("return valid in core reset");
@@ -346,7 +354,7 @@ module tb_sdram #(
   always @(negedge clk_host) begin
     if (!rst_host_n && wq_ready)
       fail("write queue ready in host reset");
-    if (!dut.chan_rst_n && wq_ready)
+    if (host_edges_in_channel_reset >= 2 && wq_ready)
       fail("write queue ready in channel reset");
   end
 
