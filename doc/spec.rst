@@ -550,7 +550,7 @@ Every domain has an active-low reset that is asserted asynchronously and release
      - SDRAM contents (refresh resumes within the part's interval)
      - Reads of that channel retired with error. Every load open at the start of the reset is cancelled with 0x11 and its target stays invalid
 
-A FIFO whose one side is reset is flushed on both sides. The reset of either side is combined into both sides' reset synchronizers, so the assertion needs no clock, and a side whose partner is in reset stays closed with its pointers at zero. The side that stays out of reset releases when its partner has released, through its own synchronizer.
+A FIFO or handshake whose one side is reset is flushed on both sides. Each side takes its own reset at once and its partner's reset request through a two-stage synchronizer on its own clock, so a flag that logic outside the reset decodes changes only on that logic's clock. The side that reset first keeps its request up until it has seen its partner held, and a side leaves reset only when its own reset is released, its partner no longer requests one and, after a request of its own, its partner has been held. A side whose clock is stopped therefore keeps its partner closed until its clock returns. The later side can move up to two words in the two clock edges before its reset, all written before the reset, and it never takes the partner's cleared pointers for data.
 
 The sdram side of a read FIFO completes its flush only when its controller has finished or discarded every core read that it accepted. Each requester counts its outstanding reads per channel and retires them with ``rd_ret_error`` when the flush of that channel completes, so no lane waits for ever and no stale data reaches a later frame. The frame then ends with ``EOF`` status bit 0.
 
@@ -577,7 +577,7 @@ Link-loss detection runs on ``usb_clk``, which stops when the cable is pulled. A
 
 The divide by 8 is there because a host clock divided by 2 is a 50 MHz square wave, which the 50 MHz core clock can sample at the same phase for a long time and read as stopped. Divided by 8 it changes every 80 ns, at most two control cycles apart.
 
-After 64 control cycles (2.56 µs) without a change the control domain declares the link lost and sets ``ERROR.host_clock_stopped`` and ``ERROR.link_lost``. It asserts the host reset asynchronously, so no host clock is needed, and the rest is the link-loss sequence above. Every flush involving a host-side FIFO completes while the host side is in reset without a clock, because the other side sees the reset through its own synchronizer and needs no acknowledgement. The link comes back when the monitor bit has toggled three times, at least 16 control cycles have passed and the core reset has finished. The host reset is then released on ``usb_clk``. No ``EOF`` is sent for a frame lost this way, so read ``ERROR`` and ``SLOT_VALID`` before you start the next frame.
+After 64 control cycles (2.56 µs) without a change the control domain declares the link lost and sets ``ERROR.host_clock_stopped`` and ``ERROR.link_lost``. It asserts the host reset asynchronously, so no host clock is needed, and the rest is the link-loss sequence above. The host reset clears the host sides of every FIFO and handshake together with the logic that decodes their flags, and the other sides see it through their own synchronizers, so every flush that the host reset starts completes without a host clock. The link comes back when the monitor bit has toggled three times, at least 16 control cycles have passed and the core reset has finished. The host reset is then released on ``usb_clk``. No ``EOF`` is sent for a frame lost this way, so read ``ERROR`` and ``SLOT_VALID`` before you start the next frame.
 
 Clock crossings
 ---------------
@@ -630,7 +630,7 @@ nextpnr does not time asynchronous paths and its ``set_false_path`` has no effec
    * - Flush and reset release of every FIFO and handshake
      - each side
      - the other side
-     - Reset synchronizer per side, fed with both resets
+     - Reset handshake per side, a two-flop synchronizer each for the partner's request and held flag
    * - Output flush request and acknowledge
      - core (control enable), host
      - host, core (control enable)

@@ -127,7 +127,7 @@ Device packets
 
 The device packet multiplexer serves lane 0, lane 1 and the control packets in turn and changes source only at packet boundaries. A packet ends after the payload length in its header. The multiplexer notes the end of a packet in a register and leaves the packet one cycle later, which keeps the length compare of a header word off the path from the FIFO read to its state. The ``out_last`` flags cross with the words but are not used. Note that a lane stalled in mid-packet holds the link, so control packets (``REG_DATA`` answers among them) wait until that packet ends. The control domain takes no further request that needs an answer while its packet queue is full, so an ``ABORT`` sent behind several register reads is not seen either. If a lane may be stuck, you should send ``ABORT`` before any register read, or restart the link.
 
-When the control domain resets the core, it raises the output flush request. The core reset has already emptied the lane queues, because a reset on either side of a FIFO clears both sides. The bridge stops reading the lane queues, completes a cut lane packet with zero words to its stated length, and sends one aborted ``EOF`` for every lane that has not yet sent its ``EOF`` for the running frame. It then acknowledges the flush. Lane words written after the core leaves reset wait in their queue until the flush request falls. The aborted ``EOF`` has the aborted header bit set, status 0x0002, the frame number, and zero in payload words 1 to 3. The bridge learns that a frame has started from a synchronized copy of ``frame_start_toggle``, and takes the frame number from the control domain's descriptor output, which is stable while the frame runs.
+When the control domain resets the core, it raises the output flush request. The core reset empties the lane queues within two host cycles, because it reaches the host side of each queue through the queue's reset handshake. The bridge stops reading the lane queues, completes a cut lane packet with zero words to its stated length, and sends one aborted ``EOF`` for every lane that has not yet sent its ``EOF`` for the running frame. It then acknowledges the flush. Lane words written after the core leaves reset wait in their queue until the flush request falls. The aborted ``EOF`` has the aborted header bit set, status 0x0002, the frame number, and zero in payload words 1 to 3. The bridge learns that a frame has started from a synchronized copy of ``frame_start_toggle``, and takes the frame number from the control domain's descriptor output, which is stable while the frame runs.
 
 Register crossing
 -----------------
