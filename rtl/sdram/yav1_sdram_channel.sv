@@ -58,7 +58,7 @@ module yav1_sdram_channel #(
   // Resets
   // ------------------------------------------------------------------
 
-  logic chan_run;
+  logic chan_reset_hold, chan_run;
   logic por_rst_n, chan_rst_n, core_seen_rst_n;
   logic flush_hold, read_fifo_rst_n;
   logic ctrl_busy;
@@ -71,28 +71,54 @@ module yav1_sdram_channel #(
   logic [31:0] pin_dq_out, pin_dq_in;
   logic        pin_dq_oe;
 
-  // Register the request, active low, so that a flop feeds the synchronizer.
+  // Register the request for the status, and once more, active low, for
+  // the reset. The second copy also holds the channel in reset from
+  // power-on until the first control cycle.
   always_ff @(posedge clk_ctrl or negedge rst_ctrl_n)
-    if (!rst_ctrl_n)
-      chan_run <= 1'b1;
-    else if (ce_ctrl)
-      chan_run <= !chan_reset_req;
+    if (!rst_ctrl_n) begin
+      chan_reset_hold <= 1'b0;
+      chan_run        <= 1'b0;
+    end else if (ce_ctrl) begin
+      chan_reset_hold <= chan_reset_req;
+      chan_run        <= !chan_reset_req;
+    end
 
-  // Give the sdram side a flop copy of the core reset.
-  logic core_live;
-
-  always_ff @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n)
-      core_live <= 1'b0;
-    else
-      core_live <= 1'b1;
-
-  // Assert the channel and core resets on the sdram clock, because the
+  // Carry the channel and core resets into the sdram domain through reset
+  // handshakes, so that they assert on the sdram clock, where the
   // controller's power-on registers and the pin registers decode the
-  // registers that they clear.
+  // registers that they clear. The requesting side keeps its request until
+  // the sdram side has been held, so a pulse that passes while the sdram
+  // clock is held still flushes the channel.
+  logic chan_request_n, chan_held, sdram_chan_request_n, sdram_chan_held;
+  logic core_request_n, core_held, sdram_core_request_n, sdram_core_held;
+
   yav1_reset_sync por_reset (.clk(clk_sdram), .arst_n(rst_sdram_n), .rst_n(por_rst_n));
-  yav1_sync2 chan_reset (.clk(clk_sdram), .rst_n(rst_sdram_n), .d(chan_run), .q(chan_rst_n));
-  yav1_sync2 core_seen  (.clk(clk_sdram), .rst_n(chan_rst_n), .d(core_live), .q(core_seen_rst_n));
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  yav1_reset_handshake chan_reset_request (
+    .clk (clk_ctrl), .arst_n (chan_run),
+    .partner_request_n (sdram_chan_request_n), .partner_held (sdram_chan_held),
+    .request_n (chan_request_n), .held (chan_held), .rst_n ()
+  );
+
+  yav1_reset_handshake chan_reset (
+    .clk (clk_sdram), .arst_n (rst_sdram_n),
+    .partner_request_n (chan_request_n), .partner_held (chan_held),
+    .request_n (sdram_chan_request_n), .held (sdram_chan_held), .rst_n (chan_rst_n)
+  );
+
+  yav1_reset_handshake core_reset_request (
+    .clk (clk_core), .arst_n (rst_core_n),
+    .partner_request_n (sdram_core_request_n), .partner_held (sdram_core_held),
+    .request_n (core_request_n), .held (core_held), .rst_n ()
+  );
+
+  yav1_reset_handshake core_seen (
+    .clk (clk_sdram), .arst_n (chan_rst_n),
+    .partner_request_n (core_request_n), .partner_held (core_held),
+    .request_n (sdram_core_request_n), .held (sdram_core_held), .rst_n (core_seen_rst_n)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Hold the sdram side of both read FIFOs in reset after a core reset
   // until the controller has finished or dropped every read it accepted.
@@ -319,8 +345,8 @@ module yav1_sdram_channel #(
       ready_pending <= 1'b0;
     end else if (ce_ctrl) begin
       fence_valid   <= fence_dst_valid;
-      chan_in_reset <= !chan_ready_ctrl || !chan_run || ready_pending;
-      if (!chan_run)
+      chan_in_reset <= !chan_ready_ctrl || chan_reset_hold || ready_pending;
+      if (chan_reset_hold)
         ready_pending <= 1'b1;
       else if (!chan_ready_ctrl)
         ready_pending <= 1'b0;

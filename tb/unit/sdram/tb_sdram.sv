@@ -348,7 +348,7 @@ module tb_sdram #(
   // initialised again, because the control side cancels loads and answers
   // STATUS from it.
   always @(negedge clk_core)
-    if (rst_ctrl_n && !chan_in_reset && dut.chan_run && !dut.ctrl_init_done)
+    if (rst_ctrl_n && !chan_in_reset && !dut.chan_reset_hold && !dut.ctrl_init_done)
       fail("chan_in_reset low while the controller initialises");
 
   always @(negedge clk_host) begin
