@@ -126,7 +126,7 @@ The power-on reset ``arst_n`` is the AND of the PLL ``LOCK`` and the ``board_res
    * - SDRAM channel A or B
      - ``chan_rst_n`` of ``u_sdram_a`` or ``u_sdram_b``
      - sdram power-on reset at once, or ``chan_run`` low two sdram edges later. This register on the control enable holds the inverse of ``CONTROL.channel_a_reset`` or ``channel_b_reset``
-     - The channel's ``chan_reset``, a two-flop synchronizer on the sdram clock
+     - The channel's ``chan_reset``, a ``yav1_reset_handshake`` on the sdram clock whose partner on the control clock keeps the request up until the sdram side has been held
    * - Host, power-on
      - ``por_host_n``
      - ``arst_n`` low
@@ -146,7 +146,7 @@ The later side can still move up to two words in its last two clock edges before
 
 The host reset is the one reset that clears a side at once while the logic that decodes the side's flags runs on it too. It clears the bridge, the parser, the transmitter and the host sides of their FIFOs together, which also covers a stopped ``usb_clk``. The core and channel resets reach the host sides only through the handshakes, and the host side of the packet time-out handshake takes the host power-on reset, like the copy that decodes its valid.
 
-The read FIFOs of each channel have one more hold. After a core reset, their sdram sides stay in reset (``flush_hold``) until the controller has finished or dropped every read that it accepted, and their core sides follow, so no stale word reaches the core. The core reset reaches ``flush_hold`` through ``core_seen``, a two-flop synchronizer on the sdram clock of a flop copy of the core reset.
+The read FIFOs of each channel have one more hold. After a core reset, their sdram sides stay in reset (``flush_hold``) until the controller has finished or dropped every read that it accepted, and their core sides follow, so no stale word reaches the core. The core reset reaches ``flush_hold`` through ``core_seen``, a ``yav1_reset_handshake`` on the sdram clock whose partner on the core clock keeps the request up until ``core_seen`` has been held. A core or channel reset pulse that passes while the sdram clock is held (as the fence scenarios of the top-level testbench do) is therefore still taken when the clock returns.
 
 The SDRAM pin registers and the refresh keeper take the power-on reset only, because the keeper drives the command pins and keeps refreshing while a channel reset holds the controller.
 
@@ -240,11 +240,11 @@ Every path between two of the three clocks, except one listed exception, goes th
    * - host, core
      - ``lane_wait`` (two-flop)
    * - core, sdram
-     - Read request FIFO per channel, core reset (two-flop ``core_seen``)
+     - Read request FIFO per channel, core reset (reset handshake ``core_seen``)
    * - sdram, core and control
      - Read return FIFO per channel, fence completion handshake per channel, channel live and initialisation done (two-flop)
    * - control, sdram
-     - Channel reset request, a register and then a two-flop synchronizer
+     - Channel reset request, a register and then a reset handshake
    * - host, sdram
      - Write queue FIFO per channel
    * - every FIFO and handshake
