@@ -7,7 +7,7 @@ FPGA_TB_MODELS  = tb/models/ehxplll_model.sv tb/models/ecp5_io_model.sv tb/model
 FPGA_TB_SOURCES = $(RTL_FPGA) rtl/fpga/yav1_fpga_top.sv $(FPGA_TB_MODELS) tb/top/tb_top.sv
 FPGA_TB_CPP     = tb/top/host_program.cpp
 FPGA_TB_DEPS    = $(FPGA_TB_SOURCES) $(FPGA_TB_CPP) tb/top/tb_rates.svh tb/top/rates_scenario.h \
-                  tb/top/tb_board.svh tb/top/board_scenario.h
+                  tb/top/tb_board.svh tb/top/board_scenario.h tb/top/collision_scenario.h
 
 # The I/O registers come from the Yosys simulation model where it is installed.
 # Its pad buffers go through a cell that Verilator cannot build, so the

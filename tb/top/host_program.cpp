@@ -1976,6 +1976,7 @@ void scenario_replay_run()
 
 #include "rates_scenario.h"
 #include "board_scenario.h"
+#include "collision_scenario.h"
 
 // DPI entry points
 
@@ -2031,6 +2032,8 @@ extern "C" int tb_setup(const char* scenario, int seed)
         scenario_netlist_frame();
     else if (name == "host_pause_load")
         scenario_host_pause_load();
+    else if (name == "start_after_core_reset")
+        scenario_start_after_core_reset();
     else if (name.rfind("rates/", 0) == 0) {
         // rates/STREAM/FRAMES, with /capture to arm the replay capture
         size_t slash = name.find('/', 6);

@@ -148,6 +148,14 @@ The SDRAM clock can be held for 6 us at most, because the SDRAM model fails on a
 | Packet time-out never fires | `host_restart_mid_burst` | First request of the new session |
 | Core reset cancels loads | `abort_load_fences` | Region complete after the abort |
 
+## Collisions
+
+These scenarios check the outcomes that the interface document fixes where a host request meets a reset. Where the device stops answering, the scenario fails at a stated bound and ends there, so a stopped link never runs to the simulation limit.
+
+| Scenario | Case | Rule |
+|---|---|---|
+| `start_after_core_reset` | `CONTROL.core_reset` is set for 2 us and cleared by a write with a `FRAME_START` directly behind it in the same run of host words. Later a start is sent while the bit is set | The first start is accepted at once. `STATUS` reads frame running with core ready 0, `SLOT_IN_USE` holds the frame's slots and region, `ERROR.start_rejected` stays clear and the frame matches the model. The second start is rejected and sends no lane packet, and a start after the release matches the model |
+
 ## FPGA build
 
 With `FPGA_TOP` defined, `tb_top` instantiates `yav1_fpga_top` with the FPGA wrappers instead of the subsystem with the ASIC wrappers. A 25 MHz oscillator drives the PLL, and the core and sdram clocks come from its outputs. The core drift knob moves the oscillator, so both PLL outputs drift together, and the sdram pause knob holds the PLL's `CLKOP` low. The knob only slows the oscillator, whatever its sign, because the SDRAM controller times tRC and tRFC as exactly 6 cycles of 10 ns and a fast oscillator fails the SDRAM model's check. The FPGA top keeps its SDRAM power-up wait of 20,000 cycles, where the ASIC build shortens it to 2,000. A load that reaches a channel still in reset is cancelled, so the host program starts only when both channels are up, about 201 us after reset.
