@@ -68,8 +68,10 @@ Step expect_aborted_eof(const std::string& what)
             }
             const DevicePacket& eof = frame.lanes[lane].back();
             uint32_t status = eof.payload.empty() ? 0xFFFF : eof.payload[0] >> 16;
+            char text[8];
+            std::snprintf(text, sizeof text, "0x%04x", status);
             if (!eof.aborted || status != 0x0002)
-                host.fail(what + ": lane " + std::to_string(lane) + " EOF has status " + Host::hex(status) +
+                host.fail(what + ": lane " + std::to_string(lane) + " EOF has status " + text +
                           (eof.aborted ? "" : " without the aborted bit") + ", an aborted EOF has 0x0002");
             else
                 std::printf("host: %s: lane %d EOF aborted, status 0x0002\n", what.c_str(), lane);
@@ -127,4 +129,40 @@ void scenario_start_after_core_reset()
     host.steps.push_back(start_frame(prepared, "frame after the held start"));
     host.steps.push_back(finish_frame(4'000'000));
     host.steps.push_back(expect_register(REG_ERROR, ERROR_START_REJECTED, 0, 1'000'000, "later start not rejected"));
+}
+
+// CONTROL.core_reset is set and cleared while an accepted start waits for
+// core_ready. The frame must end aborted on both lanes once it has started.
+void scenario_core_reset_in_start_wait()
+{
+    register_setup();
+    auto prepared = prepare(small_options(host.seed, 128, 64), 0);
+    load_frame(prepared, false);
+
+    // Each round comes after an odd number of starts, so that the start-up
+    // takes 2,048 cycles (41 us) and holds the 20 us pulse.
+    host.steps.push_back(start_frame(prepared, "first frame"));
+    host.steps.push_back(finish_frame(4'000'000));
+    for (uint64_t hold : {1'000, 5'000, 20'000}) {
+        std::string name = "core reset held " + std::to_string(hold / 1000) + " us in the wait";
+        host.steps.push_back(send(reg_write_packet(REG_CONTROL, CONTROL_TABLES_DONE | CONTROL_CORE_RESET)));
+        host.steps.push_back(wait_ns(2'000));
+        host.steps.push_back(send(reg_write_packet(REG_CONTROL, CONTROL_TABLES_DONE)));
+        host.steps.push_back(wait_ns(3'000));
+        host.steps.push_back(start_frame(prepared, name, EXPECT_ABORT));
+        host.steps.push_back(expect_register(REG_STATUS, STATUS_FRAME_RUNNING | STATUS_CORE_READY, STATUS_FRAME_RUNNING,
+                                             1'000'000, name + ", start accepted and waiting"));
+        host.steps.push_back(send(reg_write_packet(REG_CONTROL, CONTROL_TABLES_DONE | CONTROL_CORE_RESET)));
+        host.steps.push_back(wait_ns(hold));
+        host.steps.push_back(expect_register(REG_STATUS, STATUS_CORE_READY, 0, 1'000'000, name + ", still in the wait"));
+        host.steps.push_back(send(reg_write_packet(REG_CONTROL, CONTROL_TABLES_DONE)));
+        host.steps.push_back(finish_frame(4'000'000));
+        host.steps.push_back(expect_aborted_eof(name));
+
+        // wait for the core before the next start, which must match
+        host.steps.push_back(poll_register(REG_STATUS, STATUS_FRAME_RUNNING | STATUS_CORE_READY, STATUS_CORE_READY, 500'000,
+                                           name + ", core ready again"));
+        host.steps.push_back(start_frame(prepared, name + ", next frame"));
+        host.steps.push_back(finish_frame(4'000'000));
+    }
 }

@@ -2034,6 +2034,8 @@ extern "C" int tb_setup(const char* scenario, int seed)
         scenario_host_pause_load();
     else if (name == "start_after_core_reset")
         scenario_start_after_core_reset();
+    else if (name == "core_reset_in_start_wait")
+        scenario_core_reset_in_start_wait();
     else if (name.rfind("rates/", 0) == 0) {
         // rates/STREAM/FRAMES, with /capture to arm the replay capture
         size_t slash = name.find('/', 6);
