@@ -166,3 +166,69 @@ void scenario_core_reset_in_start_wait()
         host.steps.push_back(finish_frame(4'000'000));
     }
 }
+
+// Load the refused and the cancelled case into one channel held in reset,
+// then load the slot whole.
+void held_channel_loads(int channel, int slot, const std::vector<Burst>& bursts)
+{
+    std::string name = std::string("channel ") + char('A' + channel);
+    uint32_t reset = CONTROL_CHANNEL_A_RESET << channel;
+    uint32_t in_reset = STATUS_CHANNEL_A_IN_RESET << channel;
+    std::vector<Burst> on_channel;
+    for (const Burst& burst : bursts)
+        if (burst.channel == channel)
+            on_channel.push_back(burst);
+    std::vector<Burst> two(on_channel.begin(), on_channel.begin() + 2);
+    std::vector<Burst> sixteen(on_channel.begin(), on_channel.begin() + 16);
+
+    // claim while the channel is held, writes and the release behind it
+    std::vector<uint32_t> behind = mem_write_packets(two);
+    for (const auto& packet : {load_end_packet(), reg_write_packet(REG_CONTROL, CONTROL_TABLES_DONE)})
+        behind.insert(behind.end(), packet.begin(), packet.end());
+    host.steps.push_back(send(reg_write_packet(REG_ERROR, ERROR_WRITE_WITHOUT_CLAIM)));
+    host.steps.push_back(send(reg_write_packet(REG_CONTROL, CONTROL_TABLES_DONE | reset)));
+    host.steps.push_back(wait_ns(2'000));
+    host.steps.push_back(send(load_begin_packet(false, slot)));
+    host.steps.push_back(expect_claim(false, slot, LOAD_REFUSED_CHANNEL_HELD, nullptr, 200'000, name + " held, claim"));
+    host.steps.push_back(send(behind));
+    host.steps.push_back(expect_register(REG_CONTROL, 0x3F, CONTROL_TABLES_DONE, STREAM_BOUND_NS, name + " held, release taken"));
+    host.steps.push_back(stop_after_failure(name + " held"));
+    host.steps.push_back(expect_register(REG_ERROR, ERROR_WRITE_WITHOUT_CLAIM, ERROR_WRITE_WITHOUT_CLAIM, 1'000'000,
+                                         name + " held, refused writes counted"));
+    host.steps.push_back([=](uint64_t) {
+        host.checks++;
+        if (host.take_control(PACKET_LOAD_ACK, [&](const Packet& p) { return ack_for(p, false, slot); }))
+            host.fail(name + " held: a LOAD_ACK followed the refused claim");
+        return true;
+    });
+    host.steps.push_back(poll_register(REG_STATUS, in_reset, 0, STREAM_BOUND_NS, name + " held, channel back"));
+    load(false, slot, bursts, name + " held, reload");
+
+    // reset the channel under a granted load, with its bursts and the release behind
+    LoadNumber number = new_load();
+    std::vector<uint32_t> cut = reg_write_packet(REG_CONTROL, CONTROL_TABLES_DONE | reset);
+    for (const auto& packet : {mem_write_packets(sixteen), load_end_packet(), reg_write_packet(REG_CONTROL, CONTROL_TABLES_DONE)})
+        cut.insert(cut.end(), packet.begin(), packet.end());
+    host.steps.push_back(send(load_begin_packet(false, slot)));
+    host.steps.push_back(expect_claim(false, slot, 0x00, number, 200'000, name + " cut, claim"));
+    host.steps.push_back(send(cut));
+    host.steps.push_back(expect_end(false, slot, number, 0x11, 1'000'000, name + " cut, load cancelled"));
+    host.steps.push_back(expect_register(REG_ID, 0xFFFFFFFF, ID_VALUE, STREAM_BOUND_NS, name + " cut, stream moving"));
+    host.steps.push_back(stop_after_failure(name + " cut"));
+    host.steps.push_back(poll_register(REG_STATUS, in_reset, 0, STREAM_BOUND_NS, name + " cut, channel back"));
+    load(false, slot, bursts, name + " cut, reload");
+}
+
+// A load that meets a channel held in reset must never stop the packet stream.
+void scenario_load_held_channel()
+{
+    register_setup();
+    auto prepared = prepare(small_options(host.seed, 128, 64), 0);
+    int slot = load_all_but_first(prepared);
+    std::vector<Burst> bursts = pack_picture(host.slot_pictures[slot], slot);
+    held_channel_loads(0, slot, bursts);
+    held_channel_loads(1, slot, bursts);
+    host.steps.push_back(send(reg_write_packet(REG_ERROR, ERROR_WRITE_WITHOUT_CLAIM)));
+    host.steps.push_back(start_frame(prepared, "frame on the reloaded slot"));
+    host.steps.push_back(finish_frame(4'000'000));
+}

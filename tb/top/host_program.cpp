@@ -2036,6 +2036,8 @@ extern "C" int tb_setup(const char* scenario, int seed)
         scenario_start_after_core_reset();
     else if (name == "core_reset_in_start_wait")
         scenario_core_reset_in_start_wait();
+    else if (name == "load_held_channel")
+        scenario_load_held_channel();
     else if (name.rfind("rates/", 0) == 0) {
         // rates/STREAM/FRAMES, with /capture to arm the replay capture
         size_t slash = name.find('/', 6);
@@ -2056,8 +2058,9 @@ extern "C" int tb_setup(const char* scenario, int seed)
     return 1;
 }
 
-// Called every bridge clock: returns 1 with a word to send, 0 when none.
-extern "C" int tb_host_word(long long now_ps, unsigned int* word)
+// Called while the chip holds a full queue of host words, so that the
+// steps keep time when the device stops taking words.
+extern "C" void tb_host_poll(long long now_ps)
 {
     uint64_t now = uint64_t(now_ps / 1000);
     while (!host.steps.empty() && host.steps.front()(now))
@@ -2066,6 +2069,12 @@ extern "C" int tb_host_word(long long now_ps, unsigned int* word)
         host.done = true;
         std::printf("host: scenario finished, %d checks\n", host.checks);
     }
+}
+
+// Called every bridge clock: returns 1 with a word to send, 0 when none.
+extern "C" int tb_host_word(long long now_ps, unsigned int* word)
+{
+    tb_host_poll(now_ps);
     if (host.outgoing.empty())
         return 0;
     *word = host.outgoing.front();

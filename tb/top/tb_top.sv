@@ -6,6 +6,7 @@ module tb_top;
 
   import "DPI-C" function int tb_setup(input string scenario, input int seed);
   import "DPI-C" function int tb_host_word(input longint now_ps, output int unsigned word);
+  import "DPI-C" function void tb_host_poll(input longint now_ps);
   import "DPI-C" function int tb_knob(output int kind, output int value);
   import "DPI-C" function void tb_device_word(input int unsigned word);
   import "DPI-C" function int tb_status();
@@ -423,6 +424,8 @@ module tb_top;
       tb_load_probe(stale_fences);
       while (tb_knob(kind, value) != 0)
         apply_knob(kind, value);
+      if (!u_usb.stopped && u_usb.host_queued() >= 64)
+        tb_host_poll($time);
       while (!u_usb.stopped && u_usb.host_queued() < 64 && tb_host_word($time, word) != 0)
         u_usb.push_word(word);
       while (u_usb.device_to_host.size() > 0)
