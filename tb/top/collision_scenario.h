@@ -232,3 +232,113 @@ void scenario_load_held_channel()
     host.steps.push_back(start_frame(prepared, "frame on the reloaded slot"));
     host.steps.push_back(finish_frame(4'000'000));
 }
+
+// testbench probes at the SDRAM pins, the core port and the USB chip
+struct PinProbe {
+    std::array<int, 2> reads{};
+    std::array<int, 2> error_bursts{};
+    uint64_t host_words = 0;
+};
+
+PinProbe pins;
+
+// The capture ends with a falling arm, and usb_clk stops for 4 us at a swept
+// delay after the bridge takes that write. Each stream must end with exactly
+// one closing entry within 100 us of the reconnection.
+void scenario_capture_link_loss_end()
+{
+    register_setup();
+    auto prepared = prepare(small_options(host.seed, 64, 64), 0);
+    load_frame(prepared, false);
+    std::vector<uint64_t> delays;
+    for (uint64_t delay = 0; delay <= 6'500; delay += 500)
+        delays.push_back(delay);
+    delays.push_back(5'500);
+
+    for (uint64_t delay : delays) {
+        char label[64];
+        std::snprintf(label, sizeof label, "stop %.1f us after the disarm", double(delay) / 1000.0);
+        std::string name = label;
+
+        // arm a fresh capture and run a frame
+        host.steps.push_back(poll_register(REG_STATUS, STATUS_CAPTURE_RUNNING, 0, 500'000, name + ", capture idle"));
+        host.steps.push_back([](uint64_t) {
+            host.capture = {};
+            host.capture_frames.clear();
+            host.capture_starts.clear();
+            host.capture_armed = true;
+            return true;
+        });
+        host.steps.push_back(send(reg_write_packet(REG_CONTROL, CONTROL_TABLES_DONE | CONTROL_CAPTURE_ARM)));
+        host.steps.push_back(start_frame(prepared, name + ", frame"));
+        host.steps.push_back(finish_frame(4'000'000));
+
+        // disarm when the link is quiet, and time the stop from the bridge's last word of the write
+        auto taken = std::make_shared<uint64_t>(0);
+        auto reconnected = std::make_shared<uint64_t>(0);
+        host.steps.push_back(drain());
+        host.steps.push_back(wait_ns(2'000));
+        host.steps.push_back([taken](uint64_t) {
+            std::vector<uint32_t> disarm = reg_write_packet(REG_CONTROL, CONTROL_TABLES_DONE);
+            *taken = pins.host_words + disarm.size();
+            host.send(disarm);
+            host.capture_armed = false;
+            return true;
+        });
+        auto since = std::make_shared<uint64_t>(0);
+        host.steps.push_back([=](uint64_t now) {
+            if (*since == 0)
+                *since = now;
+            if (pins.host_words >= *taken)
+                return true;
+            if (now - *since > 100'000) {
+                host.fail(name + ": the bridge did not take the disarm write");
+                return true;
+            }
+            return false;
+        });
+        host.steps.push_back(wait_ns(delay));
+        host.steps.push_back(knob(KNOB_USB_STOP, 4'000));
+        host.steps.push_back(wait_ns(4'100));
+
+        // reconnect and wait for the closing entries
+        host.steps.push_back(new_session());
+        host.steps.push_back([reconnected](uint64_t now) {
+            *reconnected = now;
+            for (CaptureStream& stream : host.capture) {
+                stream.stamp_step = 0;
+                stream.data_left = 0;
+            }
+            return true;
+        });
+        host.steps.push_back(send(sync_packet()));
+        host.steps.push_back(expect_register(REG_ID, 0xFFFFFFFF, ID_VALUE, 1'000'000, name + ", access after the loss"));
+        host.steps.push_back([=](uint64_t now) {
+            bool closed = !host.capture[0].closing.empty() && !host.capture[1].closing.empty();
+            if (!closed && now - *reconnected <= 100'000)
+                return false;
+            host.checks++;
+            for (int stream = 0; stream < 2; stream++) {
+                const std::string& closing = host.capture[size_t(stream)].closing;
+                if (closing.empty())
+                    host.fail(name + ": capture stream " + std::to_string(stream) +
+                              " has no closing entry 100 us after the reconnection");
+                else
+                    std::printf("host: %s: capture stream %d closed with %s\n", name.c_str(), stream, closing.c_str());
+            }
+            return true;
+        });
+
+        // a second closing entry would fail the decoder
+        host.steps.push_back(wait_ns(20'000));
+        host.steps.push_back(expect_register(REG_ERROR, ERROR_LINK_LOST, ERROR_LINK_LOST, 1'000'000, name + ", loss recorded"));
+        host.steps.push_back(send(reg_write_packet(REG_ERROR, ERROR_LINK_LOST | ERROR_HOST_CLOCK_STOPPED)));
+    }
+}
+
+extern "C" void tb_pin_probe(int reads_a, int reads_b, int error_bursts_a, int error_bursts_b, long long host_words)
+{
+    pins.reads = {reads_a, reads_b};
+    pins.error_bursts = {error_bursts_a, error_bursts_b};
+    pins.host_words = uint64_t(host_words);
+}

@@ -14,6 +14,8 @@ module tb_top;
   import "DPI-C" function void tb_probe(input int frozen_cycles, input int odd_freezes, input int output_stalls);
   import "DPI-C" function void tb_capture_probe(input int bursts_a, input int bursts_b);
   import "DPI-C" function void tb_load_probe(input int stale_fences);
+  import "DPI-C" function void tb_pin_probe(input int reads_a, input int reads_b, input int error_bursts_a,
+                                            input int error_bursts_b, input longint host_words);
 
   parameter int CAPTURE_EDGE = 2;
 
@@ -261,6 +263,31 @@ module tb_top;
       if (int'(`DUT.u_capture.fill[s]) > capture_peak)
         capture_peak = int'(`DUT.u_capture.fill[s]);
 
+  // Count READ commands at each channel's pins, and the bursts with an error
+  // beat that reach the core port while the replay capture records.
+  int pin_reads [2]    = '{0, 0};
+  int error_bursts [2] = '{0, 0};
+  bit burst_error [2]  = '{0, 0};
+
+  always @(posedge sdram_a_clk)
+    if (sdram_a_cke && {sdram_a_cs_n, sdram_a_ras_n, sdram_a_cas_n, sdram_a_we_n} == 4'b0101)
+      pin_reads[0]++;
+
+  always @(posedge sdram_b_clk)
+    if (sdram_b_cke && {sdram_b_cs_n, sdram_b_ras_n, sdram_b_cas_n, sdram_b_we_n} == 4'b0101)
+      pin_reads[1]++;
+
+  always @(posedge `DUT.clk_core_run)
+    if (`DUT.ce_core && `DUT.rst_core_n && `DUT.u_capture.recording)
+      for (int c = 0; c < 2; c++)
+        if (`DUT.rd_ret_valid[c]) begin
+          burst_error[c] = burst_error[c] || `DUT.rd_ret_error[c];
+          if (`DUT.rd_ret_last[c]) begin
+            error_bursts[c] += int'(burst_error[c]);
+            burst_error[c] = 1'b0;
+          end
+        end
+
   // While the bridge clock is stopped and the bridge is held in reset, the
   // strobes must be inactive and the data bus released without a clock edge.
   int strobe_errors = 0;
@@ -422,6 +449,7 @@ module tb_top;
       tb_probe(frozen_cycles, odd_freezes, output_stalls);
       tb_capture_probe(capture_bursts[0], capture_bursts[1]);
       tb_load_probe(stale_fences);
+      tb_pin_probe(pin_reads[0], pin_reads[1], error_bursts[0], error_bursts[1], u_usb.words_in);
       while (tb_knob(kind, value) != 0)
         apply_knob(kind, value);
       if (!u_usb.stopped && u_usb.host_queued() >= 64)

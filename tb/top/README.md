@@ -157,6 +157,7 @@ These scenarios check the outcomes that the interface document fixes where a hos
 | `start_after_core_reset` | `CONTROL.core_reset` is set for 2 us and cleared by a write with a `FRAME_START` directly behind it in the same run of host words. Later a start is sent while the bit is set | The first start is accepted at once. `STATUS` reads frame running with core ready 0, `SLOT_IN_USE` holds the frame's slots and region, `ERROR.start_rejected` stays clear and the frame matches the model. The second start is rejected and sends no lane packet, and a start after the release matches the model |
 | `core_reset_in_start_wait` | After one frame, so that the start-up takes 2,048 cycles, the core reset is set and cleared and a start 3 us later waits for `core_ready`. `CONTROL.core_reset` is then held for 1, 5 and 20 us in three rounds, each inside the wait | Both lanes end the frame with an aborted `EOF` of status 0x0002, and the next frame, started once `core_ready` reads 1, matches the model |
 | `load_held_channel` | For channel A and then B, a `LOAD_BEGIN` while `CONTROL.channel_x_reset` is set, with two bursts, `LOAD_END` and the release behind it. Then a granted load whose channel is reset with 16 of its bursts, `LOAD_END` and the release behind the reset write | The held claim is refused with 0x04, its writes set `ERROR.write_without_claim` and no other `LOAD_ACK` follows. The cut load ends with 0x11. In both cases a `REG_READ` behind the release is answered within 50 us and a reload completes with 0x10. The frame on the reloaded slot matches the model |
+| `capture_link_loss_end` | 15 rounds of a 64x64 frame with the capture armed, then a disarm, and `usb_clk` stopped for 4 us at 0 to 6.5 us in steps of 0.5 us after the bridge has read the disarm's last word, and at 5.5 us once more. Each round reconnects with `SYNC` and a `REG_READ` of `ID` | Each stream ends with exactly one closing entry, `END` or `LINK_LOST`, within 100 us of the reconnection, and `ERROR.link_lost` is set |
 
 ## FPGA build
 
