@@ -62,6 +62,8 @@ private:
     bool quadrant_shear_ = false;
     int quadrant_sign_ = 1;
     int quadrant_row_ = 0, quadrant_col_ = 0;
+    int superblock_index_ = 0;
+    bool large_superblock_ = false;
 
     void partition(int mi_row, int mi_col, int log2_size);
     void block(int mi_row, int mi_col, int log2_w, int log2_h);
@@ -96,6 +98,11 @@ void Generator::partition(int mi_row, int mi_col, int log2_size)
         return;
     } else if (options_.fixed_4x4) {
         choice = SPLIT;
+    } else if (options_.alternate_superblocks && has_rows && has_cols) {
+        if (large_superblock_)
+            choice = NONE;
+        else
+            choice = log2_size > 3 ? SPLIT : static_cast<Partition>(random_.range(0, 3));
     } else if (has_rows && has_cols) {
         if (options_.fixed_8x8)
             choice = log2_size > 3 ? SPLIT : NONE;
@@ -187,7 +194,8 @@ void Generator::block(int mi_row, int mi_col, int log2_w, int log2_h)
 
     // pick the reference, vector and filters
     b.ref = random_.percent(options_.same_reference_percent) ? sb_ref_ : random_.range(1, options_.references);
-    if (options_.vectors == VECTORS_BLOCK_RANDOM) {
+    bool small_superblock = options_.alternate_superblocks && !large_superblock_;
+    if (options_.vectors == VECTORS_BLOCK_RANDOM || small_superblock) {
         b.mv_row = clamp_mv((random_.range(0, std::max(0, options_.height - (4 << (log2_h - 2)))) - mi_row * 4) * 8 +
                             random_.range(0, 7));
         b.mv_col = clamp_mv((random_.range(0, std::max(0, options_.width - (4 << (log2_w - 2)))) - mi_col * 4) * 8 +
@@ -218,6 +226,8 @@ void Generator::block(int mi_row, int mi_col, int log2_w, int log2_h)
     b.filter_x = random_.range(0, 3);
     if (options_.filter >= 0)
         b.filter_y = b.filter_x = options_.filter;
+    if (small_superblock)
+        b.filter_y = b.filter_x = FILTER_BILINEAR;
 
     // pick the motion mode where AV1 allows it
     b.mode = MODE_SIMPLE;
@@ -227,7 +237,7 @@ void Generator::block(int mi_row, int mi_col, int log2_w, int log2_h)
         bool warp_ok = samples.count > 0;
         bool want_warp = random_.percent(options_.warp_percent);
         bool want_obmc = random_.percent(options_.obmc_percent);
-        if (options_.force_motion) {
+        if (options_.force_motion || (options_.alternate_superblocks && large_superblock_)) {
             bool pick_warp = random_.percent(50);
             want_warp = warp_ok && (pick_warp || !obmc_ok);
             want_obmc = !want_warp;
@@ -303,6 +313,7 @@ Stream Generator::run()
                         sb_mv_row_ = random_mv();
                         sb_mv_col_ = random_mv();
                     }
+                    large_superblock_ = superblock_index_++ % 2 == 0;
                     blocks_.clear();
                     partition(sb_row * 16, sb_col * 16, 6);
 
@@ -452,7 +463,7 @@ std::vector<std::string> stream_names()
 {
     return {"worst-case", "worst-clamped", "worst-inside", "all-warp", "all-obmc", "narrow-tile", "adversarial",
             "mixed-reference", "bound-reference", "half-reference", "all-4x4", "small-mixed", "small-edge",
-            "small-tiles", "small-12bit", "small-4x4"};
+            "small-tiles", "small-12bit", "small-4x4", "alternate-superblocks"};
 }
 
 int strip_depth_suffix(std::string& name)
@@ -556,6 +567,20 @@ static bool named_options_at_10(const std::string& name, StreamOptions& options)
         options.height = 72;
         options.obmc_percent = 50;
         options.warp_percent = 50;
+    } else if (name == "alternate-superblocks") {
+        // Lane 0 gets one 64x64 OBMC or LOCALWARP block a superblock, where a
+        // neighbour allows it, and lane 1 many small BILINEAR blocks whose
+        // scattered vectors miss the tile cache, so lane 1's output FIFO fills
+        // while the bridge sends lane 0's 64x64 luma packets.
+        options.seed = 27;
+        options.width = 256;
+        options.height = 128;
+        options.alternate_superblocks = true;
+        options.intra_percent = 0;
+        options.warp_percent = 0;
+        options.obmc_percent = 0;
+        options.shear_percent = 0;
+        options.references = 2;
     } else if (name == "all-4x4" || name == "small-4x4") {
         // Every block 4x4 and SIMPLE, on mixed references beside intra
         // blocks, so the chroma of an 8x8 area takes one to four pieces.

@@ -50,6 +50,7 @@ struct StreamOptions {
     int references = 7;      // distinct reference frames used, 1 to 7
     int same_reference_percent = 85;  // blocks that keep their superblock's reference
     int filter = -1;  // interpolation filter type of every block, or -1 for a random type per direction
+    bool alternate_superblocks = false;  // even superblocks one 64x64 block, odd ones 8x8 and smaller
     int bit_depth = 10;  // 10 or 12, carried by the frame descriptor
 };
 
@@ -63,9 +64,10 @@ Stream generate_stream(const StreamOptions& options);
 
 // Named streams: worst-case, worst-clamped, worst-inside, all-warp, all-obmc,
 // narrow-tile, adversarial, mixed-reference, bound-reference, half-reference,
-// all-4x4 (1080p), and the small cases small-mixed, small-edge, small-tiles,
-// small-12bit and small-4x4. Any of them with the suffix -12bit, for example
-// worst-case-12bit, is the same stream at 12 bits.
+// all-4x4 (1080p), alternate-superblocks (256x128), and the small cases
+// small-mixed, small-edge, small-tiles, small-12bit and small-4x4. Any of them
+// with the suffix -12bit, for example worst-case-12bit, is the same stream at
+// 12 bits.
 std::vector<std::string> stream_names();
 bool named_options(const std::string& name, StreamOptions& options);
 

@@ -201,6 +201,7 @@ model then has alpha and beta near -8192 and 8192 and fails.
 | `small-12bit` | 14 | 136x72 | Run at 12 bits in the tests |
 | `small-4x4` | 15 | 200x120 | Every block 4x4 and SIMPLE, 10% intra, 40% of inter blocks on a reference drawn at random from seven |
 | `all-4x4` | 1008 | 1920x1080 | As `small-4x4`, vectors that keep the displaced superblock inside the reference. Not a target stream |
+| `alternate-superblocks` | 27 | 256x128 | Even superblocks hold one 64x64 block, OBMC or LOCALWARP where a neighbour allows it, and odd superblocks 8x8 and smaller blocks with BILINEAR filters and an independent vector each. Lane 0 then sends 2,048-word luma packets while lane 1 stalls. Not a target stream |
 
 `worst-case` is the slowest setting that the rate search of the core bench
 found (`make core-search`, settings in `tests/cases/rate-search.txt`).
