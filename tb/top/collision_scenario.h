@@ -237,6 +237,7 @@ void scenario_load_held_channel()
 struct PinProbe {
     std::array<int, 2> reads{};
     std::array<int, 2> error_bursts{};
+    int pending_b = 0;  // reads taken at channel B's core port and not yet returned
     uint64_t host_words = 0;
 };
 
@@ -336,9 +337,199 @@ void scenario_capture_link_loss_end()
     }
 }
 
-extern "C" void tb_pin_probe(int reads_a, int reads_b, int error_bursts_a, int error_bursts_b, long long host_words)
+// Frames whose superblocks alternate between one 64x64 block on lane 0 and
+// many small blocks on lane 1, so that lane 1 stalls while the bridge sends
+// lane 0's luma packets. Every burst must have its BURST record, the retired
+// ones of a channel B flush with the error flag.
+struct BurstCounts {
+    std::array<int, 2> reads{};
+    std::array<int, 2> port{};
+    std::array<int, 2> errors{};
+};
+
+// Wait until channel B has the given number of reads in flight.
+Step wait_pending_reads(int count, uint64_t limit_ns, const std::string& what)
+{
+    auto start = std::make_shared<uint64_t>(0);
+    return [=](uint64_t now) {
+        if (*start == 0)
+            *start = now;
+        if (pins.pending_b >= count)
+            return true;
+        if (now - *start > limit_ns) {
+            host.fail(what + ": channel B never had " + std::to_string(count) + " reads in flight");
+            return true;
+        }
+        return false;
+    };
+}
+
+// A lane whose EOF reports a retired read carries zero words for it, and
+// every other lane must match the model. Returns the number of retired lanes.
+int check_flushed_frame(const std::string& name)
+{
+    const Frame& frame = *host.frames.back();
+    int retired = 0;
+    for (int lane = 0; lane < 2; lane++) {
+        const DevicePacket& last = frame.lanes[lane].back();
+        uint32_t status = last.type == PACKET_EOF && !last.payload.empty() ? last.payload[0] >> 16 : 0xFFFF;
+        if (status & 1) {
+            retired++;
+            if (status & ~1u)
+                host.fail(name + ": lane " + std::to_string(lane) + " EOF status has bits beyond the read error");
+            std::printf("host: %s: lane %d ends with a retired read\n", name.c_str(), lane);
+            continue;
+        }
+        Comparison result = compare_lane(frame.expected.lane[lane], frame.lanes[lane], lane);
+        if (!result.match)
+            host.fail(name + ": lane " + std::to_string(lane) + " has no retired read and " + result.message);
+        else
+            std::printf("host: %s: lane %d matches the model\n", name.c_str(), lane);
+    }
+    return retired;
+}
+
+void captured_frame(const std::shared_ptr<Prepared>& prepared, const std::string& name, uint64_t reset_ns,
+                    std::shared_ptr<int> retired_bursts = nullptr)
+{
+    constexpr uint32_t ARMED = CONTROL_TABLES_DONE | CONTROL_CAPTURE_ARM;
+    auto before = std::make_shared<BurstCounts>();
+
+    // arm a fresh capture
+    host.steps.push_back(poll_register(REG_STATUS, STATUS_CAPTURE_RUNNING, 0, 500'000, name + ", capture idle"));
+    host.steps.push_back(send(reg_write_packet(REG_ERROR, ERROR_CAPTURE_OVERFLOW)));
+    host.steps.push_back([before](uint64_t) {
+        host.capture = {};
+        host.capture_frames.clear();
+        host.capture_starts.clear();
+        host.capture_armed = true;
+        *before = {pins.reads, host.port_bursts, pins.error_bursts};
+        return true;
+    });
+    host.steps.push_back(send(reg_write_packet(REG_CONTROL, ARMED)));
+
+    // run the frame, with channel B held in reset in mid-frame if asked
+    host.steps.push_back(start_frame(prepared, name, reset_ns != 0 ? EXPECT_NOTHING : EXPECT_MATCH));
+    if (reset_ns != 0) {
+        // reset while channel B has reads in flight, so that the flush retires some
+        host.steps.push_back(wait_lane_words(8'000, 20'000'000));
+        host.steps.push_back(wait_pending_reads(8, 200'000, name));
+        host.steps.push_back(expect_running(name + ", channel B reset", true));
+        host.steps.push_back(send(reg_write_packet(REG_CONTROL, ARMED | CONTROL_CHANNEL_B_RESET)));
+        host.steps.push_back(wait_ns(reset_ns));
+        host.steps.push_back(send(reg_write_packet(REG_CONTROL, ARMED)));
+    }
+    host.steps.push_back(finish_frame(10'000'000));
+    if (reset_ns != 0)
+        host.steps.push_back([name](uint64_t) {
+            host.checks++;
+            check_flushed_frame(name);
+            return true;
+        });
+
+    // disarm and wait for END in both streams
+    host.steps.push_back(send(reg_write_packet(REG_CONTROL, CONTROL_TABLES_DONE)));
+    auto start = std::make_shared<uint64_t>(0);
+    host.steps.push_back([=](uint64_t now) {
+        if (*start == 0)
+            *start = now;
+        bool closed = !host.capture[0].closing.empty() && !host.capture[1].closing.empty();
+        if (!closed && now - *start < 2'000'000)
+            return false;
+        host.checks++;
+        host.capture_armed = false;
+        for (int stream = 0; stream < 2; stream++)
+            if (host.capture[size_t(stream)].closing != "end")
+                host.fail(name + ": capture stream " + std::to_string(stream) + " ends with '" +
+                          host.capture[size_t(stream)].closing + "', not END");
+        return true;
+    });
+    host.steps.push_back(expect_register(REG_ERROR, ERROR_CAPTURE_OVERFLOW, 0, 1'000'000, name + ", no capture record lost"));
+
+    // compare the records of each stream with its channel's bursts
+    host.steps.push_back([=](uint64_t) {
+        host.checks++;
+        for (int stream = 0; stream < 2; stream++) {
+            size_t index = size_t(stream);
+            std::string prefix = "burst " + std::to_string(stream) + " ";
+            int records = 0, flagged = 0, changes = 0, flushes = 0;
+            for (const CaptureFrame& frame : host.capture_frames)
+                for (const CaptureLine& line : frame.lines) {
+                    if (line.text.rfind(prefix, 0) == 0) {
+                        records++;
+                        flagged += line.text.compare(prefix.size(), 1, "1") == 0;
+                    }
+                    changes += line.text.rfind("ready " + std::to_string(stream) + " ", 0) == 0 && line.cycle > 0;
+                    flushes += line.text.rfind("flush " + std::to_string(stream) + " ", 0) == 0;
+                }
+            int reads = pins.reads[index] - before->reads[index];
+            int port = host.port_bursts[index] - before->port[index];
+            int errors = pins.error_bursts[index] - before->errors[index];
+            std::printf("host: %s: stream %d, %d BURST records (%d with the error flag), %d READ commands at the pins, "
+                        "%d bursts at the core port (%d with an error beat), %d out_ready changes, %d flushes\n",
+                        name.c_str(), stream, records, flagged, reads, port, errors, changes, flushes);
+            std::string where = name + ": stream " + std::to_string(stream) + " has " + std::to_string(records) + " BURST records";
+            if (records != port)
+                host.fail(where + " for " + std::to_string(port) + " bursts at the core port");
+            if (flagged != errors)
+                host.fail(where + ", " + std::to_string(flagged) + " of them flagged, for " + std::to_string(errors) +
+                          " bursts with an error beat");
+
+            // A flush also retires reads that never reached the pins.
+            bool flushed = reset_ns != 0 && stream == 1;
+            if (!flushed && records != reads)
+                host.fail(where + " for " + std::to_string(reads) + " READ commands at the pins");
+            if (flushed && records - flagged > reads)
+                host.fail(where + ", " + std::to_string(records - flagged) + " without the error flag, for " +
+                          std::to_string(reads) + " READ commands at the pins");
+            if (flushed && flushes != 1)
+                host.fail(name + ": stream 1 holds " + std::to_string(flushes) + " FLUSH entries");
+            if (flushed && retired_bursts)
+                *retired_bursts += errors;
+            if (reset_ns == 0 && stream == 1 && changes == 0)
+                host.fail(name + ": lane 1 never stalled, so the frame does not test records around out_ready changes");
+        }
+        return true;
+    });
+}
+
+void scenario_capture_burst_records()
+{
+    register_setup();
+
+    // Run two seeds of the stream, because whether a burst completes beside
+    // an out_ready change depends on the content.
+    StreamOptions options;
+    named_options("alternate-superblocks", options);
+    std::shared_ptr<Prepared> prepared;
+    for (uint64_t seed : {options.seed, uint64_t(23)}) {
+        options.seed = seed;
+        prepared = prepare(options, int(seed & 1));
+        load_frame(prepared, false);
+        std::printf("host: capture bursts: seed %lu, %d blocks of 64x64, lane mask %d\n", (unsigned long)seed,
+                    blocks_64x64(prepared->stream), lanes_64x64(prepared->stream));
+        captured_frame(prepared, "alternating frame, seed " + std::to_string(seed), 0);
+    }
+
+    // A flush can find no read in flight, but the three together must retire some.
+    auto retired = std::make_shared<int>(0);
+    for (uint64_t reset_ns : {3'000, 8'000, 13'000})
+        captured_frame(prepared, "channel B held " + std::to_string(reset_ns / 1000) + " us", reset_ns, retired);
+    host.steps.push_back([retired](uint64_t) {
+        host.checks++;
+        std::printf("host: capture bursts: the channel B flushes retired %d bursts\n", *retired);
+        if (*retired == 0)
+            host.fail("capture bursts: no channel B flush retired a read, so no record with the error flag was tested");
+        return true;
+    });
+    host.steps.push_back(expect_register(REG_ID, 0xFFFFFFFF, ID_VALUE, 1'000'000, "access after the captures"));
+}
+
+extern "C" void tb_pin_probe(int reads_a, int reads_b, int error_bursts_a, int error_bursts_b, int pending_b,
+                             long long host_words)
 {
     pins.reads = {reads_a, reads_b};
     pins.error_bursts = {error_bursts_a, error_bursts_b};
+    pins.pending_b = pending_b;
     pins.host_words = uint64_t(host_words);
 }

@@ -2040,6 +2040,8 @@ extern "C" int tb_setup(const char* scenario, int seed)
         scenario_load_held_channel();
     else if (name == "capture_link_loss_end")
         scenario_capture_link_loss_end();
+    else if (name == "capture_burst_records")
+        scenario_capture_burst_records();
     else if (name.rfind("rates/", 0) == 0) {
         // rates/STREAM/FRAMES, with /capture to arm the replay capture
         size_t slash = name.find('/', 6);

@@ -15,7 +15,7 @@ module tb_top;
   import "DPI-C" function void tb_capture_probe(input int bursts_a, input int bursts_b);
   import "DPI-C" function void tb_load_probe(input int stale_fences);
   import "DPI-C" function void tb_pin_probe(input int reads_a, input int reads_b, input int error_bursts_a,
-                                            input int error_bursts_b, input longint host_words);
+                                            input int error_bursts_b, input int pending_b, input longint host_words);
 
   parameter int CAPTURE_EDGE = 2;
 
@@ -449,7 +449,7 @@ module tb_top;
       tb_probe(frozen_cycles, odd_freezes, output_stalls);
       tb_capture_probe(capture_bursts[0], capture_bursts[1]);
       tb_load_probe(stale_fences);
-      tb_pin_probe(pin_reads[0], pin_reads[1], error_bursts[0], error_bursts[1], u_usb.words_in);
+      tb_pin_probe(pin_reads[0], pin_reads[1], error_bursts[0], error_bursts[1], read_queue[1].size(), u_usb.words_in);
       while (tb_knob(kind, value) != 0)
         apply_knob(kind, value);
       if (!u_usb.stopped && u_usb.host_queued() >= 64)

@@ -150,7 +150,9 @@ The SDRAM clock can be held for 6 us at most, because the SDRAM model fails on a
 
 ## Collisions
 
-These scenarios check the outcomes that the interface document fixes where a host request meets a reset. Where the device stops answering, the scenario fails at a stated bound and ends there, so a stopped link never runs to the simulation limit.
+These scenarios check the outcomes that the interface document fixes where a host request or a capture record meets a reset, a link loss or a stalled lane. The testbench polls the host program also while the chip model holds 64 host words, so a step's time limit runs out even when the device takes no word. Where the device stops answering, the scenario fails at that limit and ends there instead of at the simulation limit.
+
+For these checks the testbench also counts the `READ` commands at each channel's SDRAM pins, the bursts with an error beat at the core port while the capture records, the reads in flight at channel B's core port, and the host words that the bridge has read from the chip model.
 
 | Scenario | Case | Rule |
 |---|---|---|
@@ -158,6 +160,7 @@ These scenarios check the outcomes that the interface document fixes where a hos
 | `core_reset_in_start_wait` | After one frame, so that the start-up takes 2,048 cycles, the core reset is set and cleared and a start 3 us later waits for `core_ready`. `CONTROL.core_reset` is then held for 1, 5 and 20 us in three rounds, each inside the wait | Both lanes end the frame with an aborted `EOF` of status 0x0002, and the next frame, started once `core_ready` reads 1, matches the model |
 | `load_held_channel` | For channel A and then B, a `LOAD_BEGIN` while `CONTROL.channel_x_reset` is set, with two bursts, `LOAD_END` and the release behind it. Then a granted load whose channel is reset with 16 of its bursts, `LOAD_END` and the release behind the reset write | The held claim is refused with 0x04, its writes set `ERROR.write_without_claim` and no other `LOAD_ACK` follows. The cut load ends with 0x11. In both cases a `REG_READ` behind the release is answered within 50 us and a reload completes with 0x10. The frame on the reloaded slot matches the model |
 | `capture_link_loss_end` | 15 rounds of a 64x64 frame with the capture armed, then a disarm, and `usb_clk` stopped for 4 us at 0 to 6.5 us in steps of 0.5 us after the bridge has read the disarm's last word, and at 5.5 us once more. Each round reconnects with `SYNC` and a `REG_READ` of `ID` | Each stream ends with exactly one closing entry, `END` or `LINK_LOST`, within 100 us of the reconnection, and `ERROR.link_lost` is set |
+| `capture_burst_records` | The capture records 256x128 frames of the model's `alternate-superblocks` stream (seeds 27 and 23) with a host that reads at full rate. The frame of seed 23 then runs three more times with `CONTROL.channel_b_reset` set for 3, 8 and 13 us once 8,000 lane words have arrived and channel B has 8 reads in flight | `ERROR.capture_overflow` stays clear, both streams end with `END`, and each stream holds one `BURST` record per burst at its channel's core port, flagged exactly where a beat had an error. Without a reset the records also equal the `READ` commands at the channel's pins, lane 1's `out_ready` changes at least once and the frame matches the model. With a reset, stream 1 holds one `FLUSH`, its unflagged records are no more than the pins' `READ` commands, a lane whose `EOF` reports no retired read matches the model, and the three flushes together retire at least one read |
 
 ## FPGA build
 
