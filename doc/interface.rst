@@ -712,7 +712,7 @@ Collisions
      - Every open load is cancelled. Its slot or region becomes invalid, its fences never validate it, and ``LOAD_ACK`` 0x11 is sent. The write of the ``CONTROL`` bit starts the reset. The load's later bursts and its fences are dropped on both channels without an error bit, and the packet stream keeps moving
    * - ``LOAD_BEGIN`` while a channel is held in reset
      - Refused with result 0x04 while ``CONTROL.channel_a_reset`` or ``channel_b_reset`` is set. The ``MEM_WRITE`` packets that follow are dropped and counted in ``ERROR.write_without_claim`` until the next granted ``LOAD_BEGIN``. A ``LOAD_BEGIN`` right behind the write that clears the bit is granted
-   * - ``MEM_WRITE`` or ``LOAD_END`` while a channel's controller initialises (about 200 µs after power-on, a few cycles after a channel reset)
+   * - ``MEM_WRITE`` or ``LOAD_END`` while a channel's controller initialises (about 200 µs after power-on, under 1 µs after a channel reset ends)
      - The channel's write queue fills, and the bridge waits for room before it reads the next host word. The wait ends by itself when the initialisation ends, and the load completes. The bridge never waits on the write queue of a channel whose reset bit is set, and drops that channel's entries instead
    * - Host reset (link loss or packet time-out) while a load holds the claim or its fences are pending
      - Every open load is cancelled without a ``LOAD_ACK``, because the link is down. The slot or region stays invalid until a new load completes

@@ -186,8 +186,8 @@ module yav1_host_parser
   assign burst_drop = state == P_BURST_ADDR && mem_keep && !burst_in_range;
 
   // Write a burst only while its load is whole and its channel is not held.
-  // The rest of a burst whose channel is cut goes into a queue that the
-  // reset empties, so it is dropped too.
+  // A burst whose channel becomes held part way is cut there, because the
+  // reset empties the queue that holds its first words.
   assign burst_write = state == P_BURST_ADDR && mem_keep && burst_in_range && !claim_cut && !chan_held[mem_channel];
 
   // An error report carries every dropped burst counted so far. The report is
