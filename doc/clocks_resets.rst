@@ -187,7 +187,7 @@ The specification's section "Resets" defines what each reset does when it is the
      - ``CONTROL.channel_a_reset`` or ``channel_b_reset``, held while the bit is set
      - The channel's controller and its three FIFOs and fence handshake, both sides
      - SDRAM contents, refreshed by the keeper throughout, the pin registers
-     - Reads of the channel retired with error (``EOF`` status bit 0), loads waiting for its fence cancelled with ``LOAD_ACK`` 0x11, ``STATUS.reload_needed`` set
+     - Reads of the channel retired with error (``EOF`` status bit 0), loads waiting for its fence cancelled with ``LOAD_ACK`` 0x11, ``STATUS.reload_needed`` set, ``LOAD_BEGIN`` refused with 0x04 while the bit is set
 
 The core reset sequence, the host-clock watchdog and link loss are described step by step in the host bridge and control domain document, sections "Core reset" and "Link loss".
 
@@ -215,10 +215,10 @@ Each reset must be tested alone, in mid-traffic, and with an access in the first
      - ``make tb_host_clock_stop``, ``make host-test`` "Link loss by a stopped host clock", ``make sdram-test`` case ``host_reset_after_N_words``
      - ``host_reset_after_N_words`` takes an entry offered during the reset
    * - SDRAM channel
-     - ``make tb_channel_reset_reads_a``, ``make tb_channel_reset_reads_b``, ``make tb_channel_reset_load``, ``make sdram-test`` cases ``channel_reset_*``
-     - ``channel_reset_reads_after_N`` serves reads queued during the reset
+     - ``make tb_channel_reset_reads_a``, ``make tb_channel_reset_reads_b``, ``make tb_channel_reset_load``, ``make tb_load_held_channel``, ``make sdram-test`` cases ``channel_reset_*``
+     - ``channel_reset_reads_after_N`` serves reads queued during the reset, and ``load_held_channel`` answers a ``REG_READ`` and grants a reload right behind the release
    * - FIFO and handshake sides
-     - ``make sdram-test``, FIFO cases ``write_reset``, ``read_reset`` and both stopped-clock cases
+     - ``make sdram-test``, FIFO cases ``write_reset``, ``read_reset`` and both stopped-clock cases, and ``make tb_abort_load_fences``, which aborts a frame while the sdram clock is held
      - ``first_cycle_after_reset``
 
 Clock crossings
