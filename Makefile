@@ -35,7 +35,7 @@ include $(sort $(wildcard mk/*.mk))
 CHECK_PHASES := model-build \
   lint,synth,core-rate-target-planted,model-test,model-plant,lane-test,estimator-test,fetch-test,front-test,obmc-test,trace-test,sdram-test,host-test,core-sim,sim,tb_capture_edge,capture-test \
   check-pins,check-pins-planted,doc-pins-check,doc-pins-planted,tb_wrapper_equivalence,golden,core-reads,pack-ci,mutants,hold-planted,rates-planted \
-  check-crossings-planted,release-timing-planted,replay-test,replay-top-capture
+  check-crossings-planted,check-resets-planted,release-timing-planted,replay-test,replay-top-capture
 CHECK_JOBS ?= 8
 
 test:
