@@ -220,7 +220,7 @@ class RegisterNames:
         votes = collections.defaultdict(collections.Counter)
         for name, cell in netlist.cells.items():
             file = self.source_file(name)
-            if cell["type"] != "TRELLIS_FF" or not file or file.startswith("/"):
+            if cell["type"] != "TRELLIS_FF" or file == "no source line":
                 continue
             for label in netlist.bit_names.get(cell["connections"]["DI"][0], []):
                 votes[parent(label)][file] += 1
@@ -228,13 +228,15 @@ class RegisterNames:
         self.cache = {}
 
     def source_file(self, cell):
-        where = self.netlist.cells[cell]["attributes"].get("src", "").split("|")[0]
-        return where.split(":")[0]
+        return self.source_line(cell).split(":")[0]
 
     def source_line(self, cell):
-        where = self.netlist.cells[cell]["attributes"].get("src", "").split("|")[0]
-        match = re.match(r"^([^:]+):(\d+)", where)
-        return f"{match.group(1)}:{match.group(2)}" if match else "no source line"
+        """First design source line of a cell, skipping the cell library's own files."""
+        for where in self.netlist.cells[cell]["attributes"].get("src", "").split("|"):
+            match = re.match(r"^([^/:][^:]*):(\d+)", where)
+            if match:
+                return f"{match.group(1)}:{match.group(2)}"
+        return "no source line"
 
     def describe(self, key, element):
         """Instance, register name and source line of one flip-flop."""
@@ -271,7 +273,8 @@ class RegisterNames:
         match = re.match(r"^(.*?)(\w+?)_TRELLIS_FF_Q(_\d+)?$", key)
         if name is None and match and parent(match.group(1) + "x") == instance and not MAPPED_NAME.search(match.group(2) + "_"):
             name = match.group(2)
-        name = name or "register"
+        if name is None:
+            return instance, f"{instance} register" if instance else "register", self.source_line(key)
         return instance, f"{instance}.{name}" if instance else name, self.source_line(key)
 
 
