@@ -6,6 +6,7 @@ import collections
 import fnmatch
 import glob
 import json
+import os
 import re
 import sys
 
@@ -48,6 +49,7 @@ class Netlist:
         module = design["modules"][top]
         self.cells = module["cells"]
         self.ports = module["ports"]
+        self.netnames = module["netnames"]
 
         # name every bit by its register's own net, keeping the other names as aliases
         self.bit_names = collections.defaultdict(list)
@@ -212,8 +214,15 @@ def primary_name(source):
 class RegisterNames:
     """Readable register names for a netlist whose register nets were renamed by mapping."""
 
-    def __init__(self, netlist):
+    def __init__(self, netlist, netnames):
         self.netlist = netlist
+
+        # list the instances of the design hierarchy, which memories and cells are not
+        self.instances = {""}
+        for net in netnames.values():
+            path = net.get("attributes", {}).get("hdlname", "").split()
+            self.instances.update(".".join(path[:depth]) for depth in range(1, len(path)))
+
         # Guess the module file of every instance from the registers whose data
         # input nets are named in it. Output nets are often named after the port
         # of the next instance, so they are not counted.
@@ -223,7 +232,8 @@ class RegisterNames:
             if cell["type"] != "TRELLIS_FF" or file == "no source line":
                 continue
             for label in netlist.bit_names.get(cell["connections"]["DI"][0], []):
-                votes[parent(label)][file] += 1
+                if parent(label) in self.instances:
+                    votes[parent(label)][file] += 1
         self.module_file = {instance: count.most_common(1)[0][0] for instance, count in votes.items()}
         self.cache = {}
 
@@ -260,8 +270,14 @@ class RegisterNames:
                              if self.module_file.get(".".join(parts[:depth])) == file), None)
             if instance is not None:
                 break
+        # else take the instance of that file nearest to the register's name
+        if instance is None:
+            near = [i for i, f in self.module_file.items() if f == file]
+            instance = max(near, key=lambda i: (len(os.path.commonprefix([i, element["name"]])), -len(i)), default=None)
         if instance is None:
             instance = parent(element["name"])
+            while instance not in self.instances:
+                instance = parent(instance)
 
         # name the register by its own net, or by the net its cell was named after
         name = None
@@ -599,7 +615,7 @@ def main():
 
     # find registers that see a register of another reset domain change off their clock
     print("check-crossings: tracing reset assertions")
-    register_names = RegisterNames(netlist)
+    register_names = RegisterNames(netlist, netlist.netnames)
     findings, power_on = find_reset_crossings(netlist, elements, output_owner, sources)
     print("check-crossings: power-on reset from " + (", ".join(sorted(primary_name(p) for p in power_on)) or "nothing"))
 
