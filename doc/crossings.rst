@@ -217,6 +217,58 @@ synchronizer stage. The check also fails on a register whose clock is
 undriven or constant, because synthesis then removes the logic behind it
 together with its crossings.
 
+Reset crossings
+~~~~~~~~~~~~~~~
+
+A reset synchronizer asserts its output at once, so a register that it clears
+can change at any phase of its own clock. Every register that decodes such a
+register must see it change only on its own clock, or be cleared by the same
+assertion. Otherwise two registers can take different values from one edge,
+for example a word that is sent but not counted.
+
+The check follows each asynchronous reset back to the origins of its
+assertions. It passes through the stages of reset synchronizers, which only
+release on their own edge, and through every other register with an
+asynchronous reset. An origin is a pin, a PLL output or a register whose own
+edge can start an assertion, such as ``core_reset_req`` in control. For every
+register G with an asynchronous reset, each register F that G reaches through
+logic alone, on any clock, must be cleared from every origin of G's reset.
+The check accepts an origin that is not shared in three cases:
+
+* The origin is a register on F's clock, so the assertion is timed from an
+  edge of F's clock.
+* The origin is part of the power-on reset, which the check takes to be the
+  pins and PLL outputs that clear every register with a reset
+  (``board_reset_n`` and the PLL lock). No logic runs through it.
+* F is a ``sync_meta`` first stage driven straight from G, on any clock. It
+  resolves a change at any phase, as it does for a clock crossing.
+
+A register without a reset is taken to be cleared from the origins that
+clear every other register with a reset on its clock that it decodes, so
+its data follows the reset of the logic that loads it. Only flip-flops are
+judged as decoders, not block RAM or LUT RAM. No exception applies to a
+reset crossing.
+
+The check reports each reset once, with its origins, the registers that it
+clears and the registers that decode them. Synthesis renames most register
+nets, so each register is given with its source line, which is exact, and an
+instance worked out from the nets around it, which can be wrong. On the planted test design below the report
+reads::
+
+    check-crossings: reset crossing: side_reset.sync_out (host) asserts from clear_req (tests/cases/crossings/reset_case.sv:22) (osc), and registers that it does not clear decode what it clears
+        cleared flag (tests/cases/crossings/reset_case.sv:35), 1 bits
+        decoder count (tests/cases/crossings/reset_case.sv:48, host), 4 bits
+        decoder word (tests/cases/crossings/reset_case.sv:55, host), 4 bits
+
+Run ``make check-resets-planted`` to see the rule fail on bad input. Its test
+design, ``tests/cases/crossings/reset_case.sv``, clears a host flag through a
+reset synchronizer that an oscillator register asserts, as the reset of one
+side of a FIFO does. The clean design clears the counter and the word register
+that decode the flag with the same reset. With ``PLANT=1`` the counter is
+cleared by the host reset alone and the word register by none, and the check
+must name both. The target also checks that the clean crossing test design
+has no reset crossing.
+
 Routed rules
 ~~~~~~~~~~~~
 
@@ -436,6 +488,20 @@ Known issues
   required crossings is kept. An earlier tree with the bridge's ``ctrl_clk``
   unconnected failed on eight LUT RAM cells with an undriven clock and on
   eight missing crossings.
+* The structural check reports 15 reset crossings on the present RTL, so
+  ``make check-crossings`` fails until they are mended. They are the read
+  sides of the lane output FIFOs decoded by the transmitter and by
+  ``output_first``, the channel write FIFOs' ``w_ready`` decoded by the parser
+  and the receive logic, the host reset of the ``LINK_TIMEOUT`` handshake
+  decoded by ``timeout_cycles``, the host reset of the USB data input
+  registers decoded by ``data_q``, and, in each SDRAM channel, the core reset
+  of the request and return FIFOs, the host reset of the write FIFO's read
+  side and the channel reset, each decoded by controller, pin and FIFO
+  registers that they do not clear.
+* The reset-crossing rule does not judge a block RAM or LUT RAM whose write
+  enable or address a reset can cut in mid-cycle. Behind a FIFO this is
+  harmless, because the same reset drops every entry, but elsewhere it is not
+  checked.
 * The release place and route in the Makefile does not yet run the
   post-route script or write the SDF, so ``make check-crossings`` fails until
   it does. The figures above come from a route with the same options and

@@ -1518,6 +1518,9 @@ The design review table lists every fault found in the plan with the test or run
    * - ``make hold-planted``, ``make check-crossings-planted``, ``make release-timing-planted``
      - Planted faults in copies of the SDF, the clock routes, the routed figures and the seed logs
      - All pass at 3b10f5c (CI), every planted fault caught
+   * - ``make check-resets-planted``
+     - A register of one reset domain decoded by registers that its reset does not clear, in a small test design
+     - Passes, the planted reset crossing caught. On the image netlist of f39db1e the structural check fails with 15 reset crossings
    * - ``make fourstate``
      - Four-state reset run of the ASIC build in Icarus
      - Passes at 83fb60e, no unknown control bit in 20,545 samples after reset
