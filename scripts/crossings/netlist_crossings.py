@@ -286,8 +286,8 @@ class RegisterNames:
             if not MAPPED_NAME.search(label) and parent(base) == instance:
                 name = base.rsplit(".", 1)[-1]
                 break
-        match = re.match(r"^(.*?)(\w+?)_TRELLIS_FF_Q(_\d+)?$", key)
-        if name is None and match and parent(match.group(1) + "x") == instance and not MAPPED_NAME.search(match.group(2) + "_"):
+        match = re.match(r"^(?:(.*)\.)?(\w+?)_TRELLIS_FF_Q(_\d+)?$", key)
+        if name is None and match and (match.group(1) or "") == instance and not MAPPED_NAME.search(match.group(2) + "_"):
             name = match.group(2)
         if name is None:
             return instance, f"{instance} register" if instance else "register", self.source_line(key)
@@ -413,7 +413,8 @@ def find_reset_crossings(netlist, elements, output_owner, sources):
         for bit in element["inputs"]:
             decoded |= sources(bit)
         # A register without a reset holds data for the registers with a reset
-        # that it decodes, so it takes the assertions that clear all of them.
+        # that it decodes, so it takes the assertions that clear all of them
+        # apart from the one being judged.
         own = cleared_by.get(key)
         if own is None:
             neighbours = {n for n in decoded if n in cleared_by and elements[n]["domain"] == element["domain"]}
