@@ -122,7 +122,9 @@ def build_elements(netlist):
             inputs = list(conn["DI"])
             if params.get("CEMUX", "CE").strip() == "CE":
                 inputs += conn.get("CE", [])
-            mode = params.get("SRMODE", "LSR_OVER_CE")
+            mode = params.get("SRMODE", "LSR_OVER_CE").strip()
+            if mode not in ("ASYNC", "LSR_OVER_CE", "CE_OVER_LSR"):
+                fail(f"register {name} has an unknown SRMODE {mode}")
             if mode != "ASYNC":
                 inputs += conn.get("LSR", [])
             reset = conn.get("LSR", []) if mode == "ASYNC" else []
