@@ -251,9 +251,9 @@ reset crossing.
 
 The check reports each reset once, with its origins, the registers that it
 clears and the registers that decode them. Synthesis renames most register
-nets, so each register is given with its source line, which is exact, and an
-instance worked out from the nets around it, which can be wrong. On the planted test design below the report
-reads::
+nets, so each register is given with its source line, which is exact, and
+an instance worked out from the nets around it, which can be wrong. On the
+planted test design below the report reads::
 
     check-crossings: reset crossing: side_reset.sync_out (host) asserts from clear_req (tests/cases/crossings/reset_case.sv:22) (osc), and registers that it does not clear decode what it clears
         cleared flag (tests/cases/crossings/reset_case.sv:35), 1 bits
