@@ -6,6 +6,7 @@ import collections
 import fnmatch
 import glob
 import json
+import os
 import re
 import sys
 
@@ -48,6 +49,7 @@ class Netlist:
         module = design["modules"][top]
         self.cells = module["cells"]
         self.ports = module["ports"]
+        self.netnames = module["netnames"]
 
         # name every bit by its register's own net, keeping the other names as aliases
         self.bit_names = collections.defaultdict(list)
@@ -120,7 +122,9 @@ def build_elements(netlist):
             inputs = list(conn["DI"])
             if params.get("CEMUX", "CE").strip() == "CE":
                 inputs += conn.get("CE", [])
-            mode = params.get("SRMODE", "LSR_OVER_CE")
+            mode = params.get("SRMODE", "LSR_OVER_CE").strip()
+            if mode not in ("ASYNC", "LSR_OVER_CE", "CE_OVER_LSR"):
+                fail(f"register {name} has an unknown SRMODE {mode}")
             if mode != "ASYNC":
                 inputs += conn.get("LSR", [])
             reset = conn.get("LSR", []) if mode == "ASYNC" else []
@@ -212,29 +216,39 @@ def primary_name(source):
 class RegisterNames:
     """Readable register names for a netlist whose register nets were renamed by mapping."""
 
-    def __init__(self, netlist):
+    def __init__(self, netlist, netnames):
         self.netlist = netlist
+
+        # list the instances of the design hierarchy, which memories and cells are not
+        self.instances = {""}
+        for net in netnames.values():
+            path = net.get("attributes", {}).get("hdlname", "").split()
+            self.instances.update(".".join(path[:depth]) for depth in range(1, len(path)))
+
         # Guess the module file of every instance from the registers whose data
         # input nets are named in it. Output nets are often named after the port
         # of the next instance, so they are not counted.
         votes = collections.defaultdict(collections.Counter)
         for name, cell in netlist.cells.items():
             file = self.source_file(name)
-            if cell["type"] != "TRELLIS_FF" or not file or file.startswith("/"):
+            if cell["type"] != "TRELLIS_FF" or file == "no source line":
                 continue
             for label in netlist.bit_names.get(cell["connections"]["DI"][0], []):
-                votes[parent(label)][file] += 1
+                if parent(label) in self.instances:
+                    votes[parent(label)][file] += 1
         self.module_file = {instance: count.most_common(1)[0][0] for instance, count in votes.items()}
         self.cache = {}
 
     def source_file(self, cell):
-        where = self.netlist.cells[cell]["attributes"].get("src", "").split("|")[0]
-        return where.split(":")[0]
+        return self.source_line(cell).split(":")[0]
 
     def source_line(self, cell):
-        where = self.netlist.cells[cell]["attributes"].get("src", "").split("|")[0]
-        match = re.match(r"^([^:]+):(\d+)", where)
-        return f"{match.group(1)}:{match.group(2)}" if match else "no source line"
+        """First design source line of a cell, skipping the cell library's own files."""
+        for where in self.netlist.cells[cell]["attributes"].get("src", "").split("|"):
+            match = re.match(r"^([^/:][^:]*):(\d+)", where)
+            if match:
+                return f"{match.group(1)}:{match.group(2)}"
+        return "no source line"
 
     def describe(self, key, element):
         """Instance, register name and source line of one flip-flop."""
@@ -258,8 +272,14 @@ class RegisterNames:
                              if self.module_file.get(".".join(parts[:depth])) == file), None)
             if instance is not None:
                 break
+        # else take the instance of that file nearest to the register's name
+        if instance is None:
+            near = [i for i, f in self.module_file.items() if f == file]
+            instance = max(near, key=lambda i: (len(os.path.commonprefix([i, element["name"]])), -len(i)), default=None)
         if instance is None:
             instance = parent(element["name"])
+            while instance not in self.instances:
+                instance = parent(instance)
 
         # name the register by its own net, or by the net its cell was named after
         name = None
@@ -268,10 +288,11 @@ class RegisterNames:
             if not MAPPED_NAME.search(label) and parent(base) == instance:
                 name = base.rsplit(".", 1)[-1]
                 break
-        match = re.match(r"^(.*?)(\w+?)_TRELLIS_FF_Q(_\d+)?$", key)
-        if name is None and match and parent(match.group(1) + "x") == instance and not MAPPED_NAME.search(match.group(2) + "_"):
+        match = re.match(r"^(?:(.*)\.)?(\w+?)_TRELLIS_FF_Q(_\d+)?$", key)
+        if name is None and match and (match.group(1) or "") == instance and not MAPPED_NAME.search(match.group(2) + "_"):
             name = match.group(2)
-        name = name or "register"
+        if name is None:
+            return instance, f"{instance} register" if instance else "register", self.source_line(key)
         return instance, f"{instance}.{name}" if instance else name, self.source_line(key)
 
 
@@ -394,7 +415,8 @@ def find_reset_crossings(netlist, elements, output_owner, sources):
         for bit in element["inputs"]:
             decoded |= sources(bit)
         # A register without a reset holds data for the registers with a reset
-        # that it decodes, so it takes the assertions that clear all of them.
+        # that it decodes, so it takes the assertions that clear all of them
+        # apart from the one being judged.
         own = cleared_by.get(key)
         if own is None:
             neighbours = {n for n in decoded if n in cleared_by and elements[n]["domain"] == element["domain"]}
@@ -596,7 +618,7 @@ def main():
 
     # find registers that see a register of another reset domain change off their clock
     print("check-crossings: tracing reset assertions")
-    register_names = RegisterNames(netlist)
+    register_names = RegisterNames(netlist, netlist.netnames)
     findings, power_on = find_reset_crossings(netlist, elements, output_owner, sources)
     print("check-crossings: power-on reset from " + (", ".join(sorted(primary_name(p) for p in power_on)) or "nothing"))
 

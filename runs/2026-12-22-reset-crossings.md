@@ -1,36 +1,46 @@
-# Reset crossings and loads into a held channel
+# Reset crossings in the structural check, netlist of f39db1e
 
-Every dual-clock FIFO and handshake fed the AND of both sides' resets into both sides' reset synchronizers. A core reset therefore cleared `r_valid` of each lane's output FIFO a few nanoseconds after a core edge, at any phase of `usb_clk`, while the transmitter, which the core reset does not clear, decoded that flag into two groups of registers. A channel reset did the same to `w_ready` of the channel's write queue under the parser. The reset-crossing rule of `scripts/crossings/netlist_crossings.py` reports this on the image netlist of the base commit f39db1e.
+The structural crossing check accepted every asynchronous reset that entered a reset synchronizer. A synchronizer asserts at once, though, so the registers that it clears change at any phase of their clock, and the check did not look at the registers on that clock that decode them. The reset-crossing rule of the clock crossing guide ("Reset crossings") closes that gap. This run applied it to the image netlist of f39db1e, to the clean crossing test design and to the new reset test design.
 
 ```
-check-crossings: reset crossing: u_subsystem.u_bridge.g_lane[0].u_out_fifo.rside_reset.sync_out = u_subsystem.u_bridge.g_lane[1].u_out_fifo.rside_reset.sync_out (host) asserts from u_subsystem.u_control.register board_reset_n_LUT4_C_1_Z_TRELLIS_FF_Q (rtl/ctrl/yav1_control.sv:694) (core), and registers that it does not clear decode what it clears
-check-crossings: reset crossing: u_subsystem.u_sdram_a.write_fifo.wside_reset.sync_out (host) asserts from u_subsystem.u_sdram_a.chan_reset_hold (rtl/sdram/yav1_sdram_channel.sv:75) (core), and registers that it does not clear decode what it clears
+make synth
+make check-crossings
+make check-resets-planted
+```
+
+The structural part of `make check-crossings` now fails on the image. The routed part failed as before because no release route of f39db1e exists, and it was not run.
+
+```
+check-crossings: power-on reset from board_reset_n[0], u_pll.LOCK
+check-crossings: reset crossing: u_subsystem.u_bridge.g_lane[0].u_out_fifo.rside_reset.sync_out = u_subsystem.u_bridge.g_lane[1].u_out_fifo.rside_reset.sync_out (host) asserts from u_subsystem.u_control register board_reset_n_LUT4_C_1_Z_TRELLIS_FF_Q (rtl/ctrl/yav1_control.sv:694) (core), and registers that it does not clear decode what it clears
+    cleared u_subsystem.u_bridge.g_lane[0].u_out_fifo register (rtl/common/yav1_deep_fifo.sv:105), 12 bits
+    decoder u_subsystem.u_bridge.u_tx register (rtl/host/yav1_host_tx.sv:143, host), 43 bits
+    decoder u_subsystem.u_bridge.u_tx.tx_lane (rtl/host/yav1_host_tx.sv:131, host), 32 bits
 check-crossings: 15 reset crossings
+check-crossings: FAIL, 0 unsynchronized crossing bits, 0 unsynchronized reset bits, 15 reset crossings, 0 registers on an undriven or constant clock, 0 required crossings missing
 ```
 
-Each side of a crossing element now has a `yav1_reset_handshake`. It takes the side's own reset at once and the partner's request through two stages on its own clock, and it keeps its own request until it has seen the partner held. The handshake compares its toggles one register behind their synchronizers. The channel and core resets enter the sdram domain through the same element, and the host receive data copy (`u_phy.data_q`) takes the host reset of the input cells that it samples. The parser gets `CONTROL.channel_a_reset` and `channel_b_reset` through `u_bridge.u_channel_sync`, drops the entries of a held channel and cuts a granted load on either bit. Control refuses `LOAD_BEGIN` with 0x04 while a bit is set and cancels open loads at the write that sets it.
-
-The first top-level run after the FIFO change failed in `tb_abort_load_fences`, which aborts a frame while the sdram clock is held for 6 µs. The core reset pulse passed entirely inside the hold, the two-flop copy of it never reached `flush_hold`, and the controller finished the aborted frame's reads into the freshly opened return FIFO.
-
-```
-571550000 tb: FAIL channel A read words 0x75bc00 and up as 0120012b011400fc, the SDRAM holds 001a000040020000
-sim: 20 passed, 1 failed
-```
-
-The core and channel resets were then carried by reset handshakes too, so a request stays up until the sdram side has been held, and the scenario passed.
-
-| Run | Base f39db1e | This branch |
+| Run | Before | After |
 |---|---|---|
-| Reset-crossing rule on the image netlist | 15 reset crossings, FAIL | 0 reset crossings, structural PASS |
-| `tb_load_held_channel` | `host: FAIL channel A held, claim: LOAD_ACK result 0, expected 4`, then `no REG_DATA for 0x00000002` | 31 checks, 0 failures |
-| `tb_crossing`, stopped read clock with its side running | `write side open before the read side has been reset` | 6 passed, 0 failed |
-| `tb_crossing` with a planted third request stage | | `FIFO read valid with a side in reset`, `fill count 13` |
-| `make sdram-test` | | 81 passed, 0 failed |
-| `make host-test` | | 180 passed, 0 failed |
-| `make sim` | | 22 passed, 4 failed |
-| `make sim-fpga`, slow and fast oscillator | | 22 passed, 4 failed, each |
-| `make subsys-test`, `make host-xcheck` | | 3 of 3, 2 of 2 |
-| `make golden`, `make core-reads` | | 23 of 23 identical, 8 of 8 |
-| `make synth`, LUT4 and flip-flops | 40,338 and 41,164 | 40,450 and 41,432 |
+| Image netlist of f39db1e | structural PASS, 3,603 crossing bits in 58 groups | FAIL, 15 reset crossings, 259 cleared and 1,448 decoding register bits, crossings unchanged |
+| Clean crossing test design | PASS | PASS, 0 reset crossings |
+| `reset_case.sv`, clean | PASS | PASS, 0 reset crossings |
+| `reset_case.sv`, `PLANT=1` | PASS, fault missed | FAIL, side reset, its osc origin, `count` and `word` named |
+| Structural check on the image | 17.8 s | 19.4 s |
 
-The four failing scenarios (`start_after_core_reset`, `core_reset_in_start_wait`, `capture_link_loss_end`, `capture_burst_records`) cover the frame start rules and the replay capture, which this change does not touch. `make fifo-equiv` and `make deep-fifo-equiv` now report NOT EQUAL at every depth, because their references take the partner's reset at once and release without an acknowledgement. The pointer, flag and storage logic is unchanged, and the planted variants are caught only because the unplanted proof already fails. No place and route was run, so the routed bounds of the new synchronizers, the parser's write queue path with the held bits and the crossing check's routed part are unchecked. `make fourstate` stops because Icarus does not parse `rtl/core/fetch/yav1_fetch.sv`, on the base commit too. The load protocol model still treats a channel reset as one event and has no held period.
+The two control registers at `yav1_control.sv:694` lost their names in synthesis. The one that resets to 0 is `core_reset_req` and the one that resets to 1 is `host_reset_req`. Several reset synchronizers with the same inputs were merged into one flop, which the report lists by all their names. The 15 reset crossings, with the two SDRAM channels counted separately, are:
+
+| Reset | Origin | Cleared | Decoded by | Cases |
+|---|---|---|---|---|
+| `g_lane[0]` and `[1]` `.u_out_fifo.rside_reset` | `core_reset_req` | `r_valid`, read pointer, synchronized write pointer | transmitter `tx_valid`, state, counts and word registers, bridge `output_first` | 1 |
+| `u_timeout_crossing.dst_reset` | `host_reset_req` | `ack_toggle`, `dst_open`, `req_crossing` | `timeout_cycles`, cleared at power-on only | 1 |
+| `u_host_sync` | `host_reset_req` | USB data input registers | `data_q`, no reset | 1 |
+| `request_fifo.rside_reset` of a channel | `core_reset_req` | `r_valid` and read pointer | controller `read_addr`, `read_held` and return pipe | 2 |
+| `core_seen` and `flush_hold` of a channel | `core_reset_req`, `chan_reset_hold` | `flush_hold`, beat counters | controller bank, job and return registers, `return_fifo` data | 4 |
+| `chan_reset` of a channel | `chan_reset_hold` | controller state, timers, `init_done`, `dqm` | command and DQ enable pin registers, refresh keeper, job registers, `return_fifo` data | 2 |
+| `write_fifo.rside_reset` of a channel | `host_reset_req` | `r_valid` and read pointer | `stage_index`, `stage_addr`, read-ahead word, fence data | 2 |
+| `write_fifo.wside_reset` of a channel | `chan_reset_hold` | `w_ready` | parser state, word index and burst count, `wq_entry`, receive pointer and word | 2 |
+
+Whether each case can do harm was not judged here. Some may be benign, for example `timeout_cycles`, which would reload the word that it already holds. Others reach state that outlives the reset, such as the transmitter and parser counts, and the SDRAM command pins, which a channel reset in mid-command can drive with a mixed command.
+
+Not checked here: the routed part of `make check-crossings`, block RAM and LUT RAM as decoders, and any netlist other than this one. The instances given for unnamed registers are guesses from the nets around them, while their source lines are exact.
