@@ -3,7 +3,7 @@
 RESET_BUILD := $(BUILD)/resets
 RESET_RTL   := rtl/common/yav1_reset_sync.sv rtl/common/yav1_sync2.sv tests/cases/crossings/reset_case.sv
 RESET_CLOCK := --clock pin:osc_25m=osc
-CROSS_RTL   := rtl/common/yav1_reset_sync.sv rtl/common/yav1_sync2.sv rtl/common/yav1_async_fifo.sv \
+CROSS_RTL   := rtl/common/yav1_reset_sync.sv rtl/common/yav1_reset_handshake.sv rtl/common/yav1_sync2.sv rtl/common/yav1_async_fifo.sv \
                tests/cases/crossings/crossing_case.sv
 
 .PHONY: check-resets-planted
