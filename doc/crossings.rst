@@ -504,16 +504,6 @@ Known issues
   required crossings is kept. An earlier tree with the bridge's ``ctrl_clk``
   unconnected failed on eight LUT RAM cells with an undriven clock and on
   eight missing crossings.
-* The structural check reports 15 reset crossings on the present RTL, so
-  ``make check-crossings`` fails until they are mended. They are the read
-  sides of the lane output FIFOs decoded by the transmitter and by
-  ``output_first``, the channel write FIFOs' ``w_ready`` decoded by the parser
-  and the receive logic, the host reset of the ``LINK_TIMEOUT`` handshake
-  decoded by ``timeout_cycles``, the host reset of the USB data input
-  registers decoded by ``data_q``, and, in each SDRAM channel, the core reset
-  of the request and return FIFOs, the host reset of the write FIFO's read
-  side and the channel reset, each decoded by controller, pin and FIFO
-  registers that they do not clear.
 * The reset-crossing rule does not judge a block RAM or LUT RAM whose write
   enable or address a reset can cut in mid-cycle. Behind a FIFO this is
   harmless, because the same reset drops every entry, but elsewhere it is not

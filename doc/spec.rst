@@ -1520,7 +1520,7 @@ The design review table lists every fault found in the plan with the test or run
      - All pass at 3b10f5c (CI), every planted fault caught
    * - ``make check-resets-planted``
      - A register of one reset domain decoded by registers that its reset does not clear, in a small test design
-     - Passes, the planted reset crossing caught. On the image netlist of f39db1e the structural check fails with 15 reset crossings
+     - Passes, the planted reset crossing caught. On the image netlist of f39db1e the structural check fails with 15 reset crossings, and with the reset handshakes of bd605d5 it passes with none
    * - ``make fourstate``
      - Four-state reset run of the ASIC build in Icarus
      - Passes at 83fb60e, no unknown control bit in 20,545 samples after reset
