@@ -142,9 +142,9 @@ The power-on reset ``arst_n`` is the AND of the PLL ``LOCK`` and the ``board_res
 
 A reset of one side of a crossing element reaches the other side only through a two-flop synchronizer on the other side's clock, so every flag that logic outside that reset decodes changes on its own clock. The side that resets first keeps its reset request up until it has seen the other side held, and leaves reset only then. A side whose clock is stopped therefore keeps its partner closed until its clock returns and it has taken the reset. While a side is in reset its ``ready`` and ``valid`` are low, so no port accepts a transfer while the logic behind it is in reset.
 
-The later side can still move up to two words in its last two clock edges before its reset, and those words were written before the reset. It never takes the other side's cleared pointer or toggle for new words or free space. The partner clears its pointers no earlier than its reset request, both pass a two-flop synchronizer, and the flags are registered one stage behind the pointer synchronizer (the handshake compares its toggles one register behind theirs). In the worst case the reset therefore clears a flag in the same edge that first loads a compare with a cleared pointer, and no other register ever samples it. The unregistered fill counts can show such a compare for one cycle, and each reader tolerates it. The controller may start one read into a return FIFO whose sdram side is about to reset, the freeze decision can change for one control cycle during a host reset, and the bridge's output priority for one host cycle during a core reset.
+The later side can still move words in the two clock edges before its own reset. A reader takes only words written before the reset, and a word that a writer puts in is dropped by the flush. It never takes the other side's cleared pointer or toggle for new words or free space. The partner clears its pointers no earlier than its reset request, both pass a two-flop synchronizer, and the flags are registered one stage behind the pointer synchronizer (the handshake compares its toggles one register behind theirs). In the worst case the reset therefore clears a flag in the same edge that first loads a compare with a cleared pointer, and no other register ever samples it. The unregistered fill counts can show such a compare for one cycle, and each reader tolerates it. The controller may start one read into a return FIFO whose sdram side is about to reset, the freeze decision can change for one control cycle during a host reset, and the bridge's output priority for one host cycle during a core reset.
 
-The host reset is the one reset that clears a side at once while the logic that decodes the side's flags runs on it too. It clears the bridge, the parser, the transmitter and the host sides of their FIFOs together, which also covers a stopped ``usb_clk``. The core and channel resets reach the host sides only through the handshakes, and the host side of the packet time-out handshake takes the host power-on reset, like the copy that decodes its valid.
+A side's own reset clears it at once, because the logic that decodes its flags takes the same reset. The host reset clears the bridge, the parser, the transmitter and the host sides of their FIFOs together in this way, which also covers a stopped ``usb_clk``. The core and channel resets reach the host sides only through the handshakes, and the host side of the packet time-out handshake takes the host power-on reset, like the copy that decodes its valid.
 
 The read FIFOs of each channel have one more hold. After a core reset, their sdram sides stay in reset (``flush_hold``) until the controller has finished or dropped every read that it accepted, and their core sides follow, so no stale word reaches the core. The core reset reaches ``flush_hold`` through ``core_seen``, a ``yav1_reset_handshake`` on the sdram clock whose partner on the core clock keeps the request up until ``core_seen`` has been held. A core or channel reset pulse that passes while the sdram clock is held (as the fence scenarios of the top-level testbench do) is therefore still taken when the clock returns.
 
