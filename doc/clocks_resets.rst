@@ -144,7 +144,7 @@ A reset of one side of a crossing element reaches the other side only through a 
 
 The later side can still move words in the two clock edges before its own reset. A reader takes only words written before the reset, and a word that a writer puts in is dropped by the flush. It never takes the other side's cleared pointer or toggle for new words or free space. The partner clears its pointers no earlier than its reset request, both pass a two-flop synchronizer, and the flags are registered one stage behind the pointer synchronizer (the handshake compares its toggles one register behind theirs). In the worst case the reset therefore clears a flag in the same edge that first loads a compare with a cleared pointer, and no other register ever samples it. The unregistered fill counts can show such a compare for one cycle, and each reader tolerates it. The controller may start one read into a return FIFO whose sdram side is about to reset, the freeze decision can change for one control cycle during a host reset, and the bridge's output priority for one host cycle during a core reset.
 
-A side's own reset clears it at once, because the logic that decodes its flags takes the same reset. The host reset clears the bridge, the parser, the transmitter and the host sides of their FIFOs together in this way, which also covers a stopped ``usb_clk``. The core and channel resets reach the host sides only through the handshakes, and the host side of the packet time-out handshake takes the host power-on reset, like the copy that decodes its valid.
+A side's own reset clears it at once, because the logic that decodes its flags takes the same reset or runs on the clock whose edge starts it. The host reset clears the bridge, the parser, the transmitter and the host sides of their FIFOs together in this way, which also covers a stopped ``usb_clk``. The core and channel resets reach the host sides only through the handshakes, and the host side of the packet time-out handshake takes the host power-on reset, like the copy that decodes its valid.
 
 The read FIFOs of each channel have one more hold. After a core reset, their sdram sides stay in reset (``flush_hold``) until the controller has finished or dropped every read that it accepted, and their core sides follow, so no stale word reaches the core. The core reset reaches ``flush_hold`` through ``core_seen``, a ``yav1_reset_handshake`` on the sdram clock whose partner on the core clock keeps the request up until ``core_seen`` has been held. A core or channel reset pulse that passes while the sdram clock is held (as the fence scenarios of the top-level testbench do) is therefore still taken when the clock returns.
 
