@@ -87,7 +87,7 @@ The next reference can load while a frame runs, because nine physical slots hold
 Load claims
 ~~~~~~~~~~~
 
-A load must claim its slot or region (its target) before its first write. The host bridge passes ``LOAD_BEGIN`` to the control domain and reads no further packet until the answer is back. The sequencer grants the claim (``LOAD_ACK`` 0x00) only when no other claim is held, the target is not still loading, and the running or starting frame does not reference it. A granted claim clears the target's valid bit, sets ``SLOT_LOADING`` and gives the load the next load number, which the grant carries and the control domain records for the target. A refused claim (0x01 to 0x03) leaves the target as it was. The bridge then drops the ``MEM_WRITE`` packets that follow and sets ``ERROR.write_without_claim`` until the next granted ``LOAD_BEGIN``. A refused load therefore never writes a word, and a frame that runs on the target is never disturbed.
+A load must claim its slot or region (its target) before its first write. The host bridge passes ``LOAD_BEGIN`` to the control domain and reads no further packet until the answer is back. The sequencer grants the claim (``LOAD_ACK`` 0x00) only when no other claim is held, the target is not still loading, the running or starting frame does not reference it, and no channel reset bit is set. A granted claim clears the target's valid bit, sets ``SLOT_LOADING`` and gives the load the next load number, which the grant carries and the control domain records for the target. A refused claim (0x01 to 0x04) leaves the target as it was. The bridge then drops the ``MEM_WRITE`` packets that follow and sets ``ERROR.write_without_claim`` until the next granted ``LOAD_BEGIN``. A refused load therefore never writes a word, and a frame that runs on the target is never disturbed.
 
 The claim is held from ``LOAD_BEGIN`` to ``LOAD_END``. ``LOAD_END`` queues one fence entry with the load number, kind and index into each channel's write queue, behind the load's last burst, and releases the claim, so the next load can begin while the fences travel. The bridge also stamps each burst address entry with the load number. Each controller reports a fence to the control domain when every entry before it has been written to the SDRAM. A fence counts only if its target is loading and its load number is the target's recorded number. When the load has ended and both fences have counted, the target becomes valid and ``LOAD_ACK`` 0x10 is sent. The host's packets carry no tag, and header bits ``[23:16]`` of ``LOAD_BEGIN`` and ``LOAD_END`` are ignored.
 
@@ -96,7 +96,7 @@ The bridge checks every burst of a granted load against the rows of its target i
 Fences and channel resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The start of a channel reset flushes that channel's write queue, so it cancels every open load, that is every loading target. The target stays invalid, ``STATUS.reload_needed`` is set and ``LOAD_ACK`` 0x11 is sent. A load granted while a channel is held in reset is not cancelled, because the closed write queue takes none of its entries until the channel is back. A host reset, after a link loss or a packet time-out, cancels every open load without ``LOAD_ACK``, because the host reset flushes both write queues and the link is down. A core reset or an ``ABORT`` cancels no load, because loads never pass through the core. The fences of a cancelled or refused load never count, because they carry a load number that is no longer the target's. Only a later load of the target can make it valid again.
+The start of a channel reset flushes that channel's write queue, so it cancels every open load, that is every loading target. The target stays invalid, ``STATUS.reload_needed`` is set and ``LOAD_ACK`` 0x11 is sent. The bridge drops the cancelled load's later bursts and fences on both channels. A ``LOAD_BEGIN`` while a channel reset bit is set is refused with 0x04, so no load is granted into a held channel, and the bridge drops every write queue entry of a held channel instead of waiting for its queue. A host reset, after a link loss or a packet time-out, cancels every open load without ``LOAD_ACK``, because the host reset flushes both write queues and the link is down. A core reset or an ``ABORT`` cancels no load, because loads never pass through the core. The fences of a cancelled or refused load never count, because they carry a load number that is no longer the target's. Only a later load of the target can make it valid again.
 
 Writes of a cancelled load that are still queued are harmless. They reach the SDRAM in queue order before any write of a later load, and the target is invalid until that later load completes.
 
@@ -550,7 +550,7 @@ Every domain has an active-low reset that is asserted asynchronously and release
      - SDRAM contents, refreshed by the keeper while the reset is held. The keeper refreshes an initialised array only, so a reset during the power-on initialisation stops refresh until it is released
      - Reads of that channel retired with error. Every load open at the start of the reset is cancelled with 0x11 and its target stays invalid
 
-A FIFO whose one side is reset is flushed on both sides. The reset of either side is combined into both sides' reset synchronizers, so the assertion needs no clock, and a side whose partner is in reset stays closed with its pointers at zero. The side that stays out of reset releases when its partner has released, through its own synchronizer.
+A FIFO or handshake whose one side is reset is flushed on both sides. Each side takes its own reset at once and its partner's reset request through a two-stage synchronizer on its own clock, so a flag that logic outside the reset decodes changes only on that logic's clock. The side that reset first keeps its request up until it has seen its partner held, and a side leaves reset only when its own reset is released, its partner no longer requests one and, after a request of its own, its partner has been held. A side whose clock is stopped therefore keeps its partner closed until its clock returns. The later side can move up to two words in the two clock edges before its reset, all written before the reset, and it never takes the partner's cleared pointers for data.
 
 The sdram side of a read FIFO completes its flush only when its controller has finished or discarded every core read that it accepted. Each requester counts its outstanding reads per channel and retires them with ``rd_ret_error`` when the flush of that channel completes, so no lane waits for ever and no stale data reaches a later frame. The frame then ends with ``EOF`` status bit 0.
 
@@ -577,7 +577,7 @@ Link-loss detection runs on ``usb_clk``, which stops when the cable is pulled. A
 
 The divide by 8 is there because a host clock divided by 2 is a 50 MHz square wave, which the 50 MHz core clock can sample at the same phase for a long time and read as stopped. Divided by 8 it changes every 80 ns, at most two control cycles apart.
 
-After 64 control cycles (2.56 µs) without a change the control domain declares the link lost and sets ``ERROR.host_clock_stopped`` and ``ERROR.link_lost``. It asserts the host reset asynchronously, so no host clock is needed, and the rest is the link-loss sequence above. Every flush involving a host-side FIFO completes while the host side is in reset without a clock, because the other side sees the reset through its own synchronizer and needs no acknowledgement. The link comes back when the monitor bit has toggled three times, at least 16 control cycles have passed and the core reset has finished. The host reset is then released on ``usb_clk``. No ``EOF`` is sent for a frame lost this way, so read ``ERROR`` and ``SLOT_VALID`` before you start the next frame.
+After 64 control cycles (2.56 µs) without a change the control domain declares the link lost and sets ``ERROR.host_clock_stopped`` and ``ERROR.link_lost``. It asserts the host reset asynchronously, so no host clock is needed, and the rest is the link-loss sequence above. The host reset clears the host sides of every FIFO and handshake together with the logic that decodes their flags, and the other sides see it through their own synchronizers, so every flush that the host reset starts completes without a host clock. The link comes back when the monitor bit has toggled three times, at least 16 control cycles have passed and the core reset has finished. The host reset is then released on ``usb_clk``. No ``EOF`` is sent for a frame lost this way, so read ``ERROR`` and ``SLOT_VALID`` before you start the next frame.
 
 Clock crossings
 ---------------
@@ -630,7 +630,7 @@ nextpnr does not time asynchronous paths and its ``set_false_path`` has no effec
    * - Flush and reset release of every FIFO and handshake
      - each side
      - the other side
-     - Reset synchronizer per side, fed with both resets
+     - Reset handshake per side, a two-flop synchronizer each for the partner's request and held flag
    * - Output flush request and acknowledge
      - core (control enable), host
      - host, core (control enable)
@@ -1518,6 +1518,9 @@ The design review table lists every fault found in the plan with the test or run
    * - ``make hold-planted``, ``make check-crossings-planted``, ``make release-timing-planted``
      - Planted faults in copies of the SDF, the clock routes, the routed figures and the seed logs
      - All pass at 3b10f5c (CI), every planted fault caught
+   * - ``make check-resets-planted``
+     - A register of one reset domain decoded by registers that its reset does not clear, in a small test design
+     - Passes, the planted reset crossing caught. On the image netlist of f39db1e the structural check fails with 15 reset crossings, and with the reset handshakes of bd605d5 it passes with none
    * - ``make fourstate``
      - Four-state reset run of the ASIC build in Icarus
      - Passes at 83fb60e, no unknown control bit in 20,545 samples after reset

@@ -58,7 +58,7 @@ module yav1_sdram_channel #(
   // Resets
   // ------------------------------------------------------------------
 
-  logic chan_reset_hold;
+  logic chan_reset_hold, chan_run;
   logic por_rst_n, chan_rst_n, core_seen_rst_n;
   logic flush_hold, read_fifo_rst_n;
   logic ctrl_busy;
@@ -71,16 +71,54 @@ module yav1_sdram_channel #(
   logic [31:0] pin_dq_out, pin_dq_in;
   logic        pin_dq_oe;
 
-  // Register the request so that only a flop drives the reset tree.
+  // Register the request for the status, and once more, active low, for
+  // the reset. The second copy also holds the channel in reset from
+  // power-on until the first control cycle.
   always_ff @(posedge clk_ctrl or negedge rst_ctrl_n)
-    if (!rst_ctrl_n)
+    if (!rst_ctrl_n) begin
       chan_reset_hold <= 1'b0;
-    else if (ce_ctrl)
+      chan_run        <= 1'b0;
+    end else if (ce_ctrl) begin
       chan_reset_hold <= chan_reset_req;
+      chan_run        <= !chan_reset_req;
+    end
 
-  yav1_reset_sync por_reset  (.clk(clk_sdram), .arst_n(rst_sdram_n), .rst_n(por_rst_n));
-  yav1_reset_sync chan_reset (.clk(clk_sdram), .arst_n(rst_sdram_n & ~chan_reset_hold), .rst_n(chan_rst_n));
-  yav1_reset_sync core_seen  (.clk(clk_sdram), .arst_n(rst_core_n & chan_rst_n), .rst_n(core_seen_rst_n));
+  // Carry the channel and core resets into the sdram domain through reset
+  // handshakes, so that they assert on the sdram clock, where the
+  // controller's power-on registers and the pin registers decode the
+  // registers that they clear. The requesting side keeps its request until
+  // the sdram side has been held, so a pulse that passes while the sdram
+  // clock is held still flushes the channel.
+  logic chan_request_n, chan_held, sdram_chan_request_n, sdram_chan_held;
+  logic core_request_n, core_held, sdram_core_request_n, sdram_core_held;
+
+  yav1_reset_sync por_reset (.clk(clk_sdram), .arst_n(rst_sdram_n), .rst_n(por_rst_n));
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  yav1_reset_handshake chan_reset_request (
+    .clk (clk_ctrl), .arst_n (chan_run),
+    .partner_request_n (sdram_chan_request_n), .partner_held (sdram_chan_held),
+    .request_n (chan_request_n), .held (chan_held), .rst_n ()
+  );
+
+  yav1_reset_handshake chan_reset (
+    .clk (clk_sdram), .arst_n (rst_sdram_n),
+    .partner_request_n (chan_request_n), .partner_held (chan_held),
+    .request_n (sdram_chan_request_n), .held (sdram_chan_held), .rst_n (chan_rst_n)
+  );
+
+  yav1_reset_handshake core_reset_request (
+    .clk (clk_core), .arst_n (rst_core_n),
+    .partner_request_n (sdram_core_request_n), .partner_held (sdram_core_held),
+    .request_n (core_request_n), .held (core_held), .rst_n ()
+  );
+
+  yav1_reset_handshake core_seen (
+    .clk (clk_sdram), .arst_n (chan_rst_n),
+    .partner_request_n (core_request_n), .partner_held (core_held),
+    .request_n (sdram_core_request_n), .held (sdram_core_held), .rst_n (core_seen_rst_n)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Hold the sdram side of both read FIFOs in reset after a core reset
   // until the controller has finished or dropped every read it accepted.
@@ -132,6 +170,9 @@ module yav1_sdram_channel #(
 
   // The fill counts of the request and write FIFOs and the return FIFO's
   // ready are not needed, because the controller reserves return space.
+  // The return count can be wrong for one cycle before a core reset reaches
+  // the sdram side. A read started on it returns into a side already in
+  // reset, and the flush hold waits for that read.
   /* verilator lint_off PINCONNECTEMPTY */
   yav1_async_fifo #(.WIDTH(20), .DEPTH_LOG2(4)) request_fifo (
     .wclk(clk_core), .wrst_n(rst_core_n),
