@@ -54,7 +54,7 @@ plant ready_in_freeze 's/if \(core_ce\)\n(\s*)ready_last <= out_ready\[s\];/read
   "out_ready changes inside and outside a freeze"
 
 # no stamp below 128 Ki cycles, so a long delta wraps
-plant stamp_limit "s/record_delta > 32'h0000_FFFF/record_delta > 32'h0001_FFFF/" \
+plant stamp_limit "s/ready_delta > 32'h0000_FFFF/ready_delta > 32'h0001_FFFF/" \
   "bursts and changes after 70,000 and 66,000 cycles"
 
 # the gap flag never set by beats 1 and 2
