@@ -582,9 +582,9 @@ Freeze and overflow
 
 The core freezes in whole control cycles while either capture queue holds more than 384 entries, with the same exception as for the output FIFOs: no freeze is started or kept while the bridge waits for a lane's words. A queue drains while the core is frozen, and the entries that the capture has already collected are still written, so a queue can pass 384 by a few tens of entries. While the bridge waits for a lane's words, nothing bounds the queue but the length of that lane's packet, because the next packet boundary sends the capture first. The longest packet, the luma of a 64x64 block, holds the bridge for about 2,051 core cycles, in which a channel returns at most 513 bursts at one every four cycles. The 640 entries above the mark hold those 513 burst records and 127 others (``READY`` records of the lane, events and the entries written after a freeze takes effect).
 
-``ERROR.capture_overflow`` is set when a record is lost. The freeze is meant to prevent this, but it does not bound the records that wait inside the capture. A record is lost when it cannot be held while earlier records wait for queue space:
+``ERROR.capture_overflow`` is set when a record is lost. The freeze is meant to prevent this, but it does not bound the records that wait inside the capture. Each stream holds 17 finished bursts, which is enough for every burst that can complete while the records before it are written, as long as the lane's ``out_ready`` changes fewer than 40 times in 68 core cycles. A record is lost when it cannot be held while earlier records wait for queue space:
 
-* a burst completes while the previous burst of the stream still waits,
+* a burst completes while 17 earlier bursts of the stream still wait,
 * a fifth ``out_ready`` change waits in a stream,
 * a second ``ABORT``, ``CORE_RESET`` or ``FLUSH`` waits in a stream,
 * two beats of one burst are more than 65,535 cycles apart,

@@ -3,6 +3,7 @@
 module yav1_capture #(
   parameter int DEPTH_LOG2 = 10,
   parameter int READY_SLOTS = 4,
+  parameter int BURST_SLOTS = 16,
   parameter int FREEZE_MARK = 384
 ) (
   input  logic             clk,
@@ -34,6 +35,7 @@ module yav1_capture #(
   localparam int DEPTH = 2 ** DEPTH_LOG2;
   localparam int SEND_FILL = 64;
   localparam int RW    = $clog2(READY_SLOTS);
+  localparam int BW    = $clog2(BURST_SLOTS);
 
   localparam logic [1:0] ENTRY_BURST = 2'd0;
   localparam logic [1:0] ENTRY_READY = 2'd1;
@@ -62,6 +64,13 @@ module yav1_capture #(
 
   typedef enum logic [2:0] {C_IDLE, C_ARMED, C_RECORD, C_WAIT, C_ENDING} capture_e;
   typedef enum logic [2:0] {K_START, K_EVENT, K_READY, K_BURST, K_FINAL} kind_e;
+
+  typedef struct packed {
+    logic [31:0]      cycle;
+    logic             error;
+    logic             gap;
+    logic [2:0][15:0] delta;
+  } burst_t;
 
   capture_e    state;
   logic        arm_last, link_last, reset_last, abort_seen;
@@ -191,7 +200,7 @@ module yav1_capture #(
     logic [1:0]  beat_count;
     logic [31:0] burst_cycle, beat_cycle;
     logic        burst_error, burst_gap;
-    logic [2:0][15:0] burst_delta;
+    logic [1:0][15:0] burst_delta;
     logic        beat_taken, beat_late, burst_close;
     logic [31:0] beat_step;
 
@@ -204,6 +213,21 @@ module yav1_capture #(
     logic        done_valid, done_error, done_gap;
     logic [31:0] done_cycle;
     logic [2:0][15:0] done_delta;
+    burst_t      closing;
+
+    assign closing = {burst_cycle, burst_error || rd_ret_error[s], burst_gap || beat_step != 32'd1,
+                      beat_step[15:0], burst_delta};
+
+    // Keep later bursts in distributed RAM behind the head register, which
+    // the serializer reads. See the unit guide for the depth.
+    burst_t      burst_store [BURST_SLOTS];
+    burst_t      store_out;
+    logic [BW-1:0] store_head, store_tail;
+    logic [BW:0]   store_count;
+    logic        store_push, store_pop, store_full;
+
+    assign store_out  = burst_store[store_head];
+    assign store_full = store_count == (BW + 1)'(BURST_SLOTS);
 
     // out_ready changes, oldest first
     logic [READY_SLOTS-1:0][31:0] ready_cycle;
@@ -368,12 +392,14 @@ module yav1_capture #(
     assign keep_event = busy && kind == K_EVENT && !event_pop;
     assign keep_burst = busy && kind == K_BURST && !burst_pop;
 
-    assign lost_burst = burst_close && done_valid && !burst_pop;
+    assign store_pop  = (burst_pop || !done_valid) && store_count != '0;
+    assign store_push = burst_close && ((done_valid && !burst_pop) || store_count != '0) && (!store_full || store_pop);
+    assign lost_burst = burst_close && done_valid && !burst_pop && store_full;
     assign lost_event = event_new && event_valid && !event_pop;
     assign lost_ready = ready_change && ready_count == (RW + 1)'(READY_SLOTS) && !ready_pop;
     assign lost_gap   = beat_taken && burst_open && beat_late;
     assign lost_stale = take_frame && recording
-                        && (burst_open || (done_valid && !keep_burst) || (event_valid && !keep_event)
+                        && (burst_open || (done_valid && !keep_burst) || store_count != '0 || (event_valid && !keep_event)
                             || ready_count > (RW + 1)'(keep_ready));
 
     assign stream_lost[s] = lost_burst || lost_event || lost_ready || lost_stale || lost_gap;
@@ -386,6 +412,9 @@ module yav1_capture #(
         burst_error      <= 1'b0;
         burst_gap        <= 1'b0;
         done_valid       <= 1'b0;
+        store_head       <= '0;
+        store_tail       <= '0;
+        store_count      <= '0;
         ready_count      <= '0;
         ready_last       <= 1'b0;
         event_valid      <= 1'b0;
@@ -423,7 +452,8 @@ module yav1_capture #(
             burst_gap   <= 1'b0;
             beat_count  <= 2'd1;
           end else begin
-            burst_delta[beat_count - 2'd1] <= beat_step[15:0];
+            if (!rd_ret_last[s])
+              burst_delta[1'(beat_count - 2'd1)] <= beat_step[15:0];
             burst_error <= burst_error || rd_ret_error[s];
             burst_gap   <= burst_gap || beat_step != 32'd1;
             beat_count  <= beat_count + 2'd1;
@@ -432,17 +462,28 @@ module yav1_capture #(
           end
         end
 
-        // hand a complete burst to the serializer
-        if (burst_close && (!done_valid || burst_pop)) begin
-          done_valid      <= 1'b1;
-          done_cycle      <= burst_cycle;
-          done_error      <= burst_error || rd_ret_error[s];
-          done_gap        <= burst_gap || beat_step != 32'd1;
-          done_delta      <= burst_delta;
-          done_delta[2]   <= beat_step[15:0];
+        // refill the head from the store, or from the burst that closes
+        if (store_pop) begin
+          done_valid <= 1'b1;
+          done_cycle <= store_out.cycle;
+          done_error <= store_out.error;
+          done_gap   <= store_out.gap;
+          done_delta <= store_out.delta;
+        end else if (burst_close && (!done_valid || burst_pop)) begin
+          done_valid <= 1'b1;
+          done_cycle <= closing.cycle;
+          done_error <= closing.error;
+          done_gap   <= closing.gap;
+          done_delta <= closing.delta;
         end else if (burst_pop) begin
           done_valid <= 1'b0;
         end
+
+        if (store_push)
+          store_tail <= store_tail + 1'b1;
+        if (store_pop)
+          store_head <= store_head + 1'b1;
+        store_count <= store_count + (BW + 1)'(store_push) - (BW + 1)'(store_pop);
 
         // queue an out_ready change
         if (ready_change && ready_pop) begin
@@ -499,6 +540,9 @@ module yav1_capture #(
           start_valid <= 1'b1;
           burst_open  <= 1'b0;
           done_valid  <= keep_burst;
+          store_head  <= '0;
+          store_tail  <= '0;
+          store_count <= '0;
           event_valid <= keep_event;
           ready_count <= (RW + 1)'(keep_ready);
         end
@@ -516,12 +560,19 @@ module yav1_capture #(
         // and only the closing record is written.
         if (capture_cut) begin
           done_valid  <= 1'b0;
+          store_head  <= '0;
+          store_tail  <= '0;
+          store_count <= '0;
           event_valid <= 1'b0;
           ready_count <= '0;
           busy        <= 1'b0;
           wptr        <= rptr;
         end
       end
+
+    always_ff @(posedge clk)
+      if (store_push)
+        burst_store[store_tail] <= closing;
 
     // read pointer, advanced by the packet builder
     always_ff @(posedge clk or negedge rst_n)

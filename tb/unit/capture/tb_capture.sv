@@ -331,6 +331,26 @@ module tb_capture;
 
   int no_gaps [4] = '{0, 0, 0, 0};
 
+  // Drive bursts with no idle cycle between them, one every four unfrozen
+  // cycles, with an out_ready change of the stream's lane at beat 1 of each
+  // burst when asked.
+  task automatic burst_train(input int s, input int count, input bit error = 0, input bit ready_inside = 0);
+    for (int i = 0; i < count; i++)
+      for (int k = 0; k < 4; k++) begin
+        @(negedge clk);
+        rd_ret_valid[s] = 1'b1;
+        rd_ret_last[s]  = k == 3;
+        rd_ret_error[s] = error;
+        if (ready_inside && k == 1)
+          out_ready[s] = !out_ready[s];
+        do @(posedge clk); while (!core_ce);
+      end
+    @(negedge clk);
+    rd_ret_valid[s] = 1'b0;
+    rd_ret_last[s]  = 1'b0;
+    rd_ret_error[s] = 1'b0;
+  endtask
+
   task automatic start_frame(input int number);
     @(negedge clk);
     frame_number = 8'(number);
@@ -613,6 +633,78 @@ module tb_capture;
     drain();
     sort_frames();
     compare("records kept through a lane wait");
+
+    // A READY record inside a burst makes the next burst need a stamp, while
+    // the burst after it completes four cycles later.
+    $display("capture: out_ready change inside each of 24 back-to-back bursts");
+    begin
+      int lost_before;
+      lost_before = lost_seen;
+      burst_train(1, 24, 0, 1);
+      drain();
+      sort_frames();
+      compare("24 back-to-back bursts, each with an out_ready change");
+      check("no burst lost behind READY records", lost_seen == lost_before);
+    end
+
+    // A flush inside a burst with a gap, then retired bursts with the error
+    // flag back to back.
+    $display("capture: flush inside a burst, then retired bursts");
+    begin
+      int lost_before;
+      int gaps_flush [4] = '{0, 0, 5, 0};
+      lost_before = lost_seen;
+      fork
+        begin
+          burst(1, gaps_flush, 1, 2);
+          burst_train(1, 12, 1);
+        end
+        begin
+          run(3);
+          @(negedge clk);
+          chan_flush[1] = 1'b1;
+          set_ready(1, !out_ready[1]);
+          run(4);
+          @(negedge clk);
+          chan_flush[1] = 1'b0;
+        end
+      join
+      drain();
+      sort_frames();
+      compare("flush, a burst with a gap and 12 retired bursts");
+      check("no burst lost around the flush", lost_seen == lost_before);
+    end
+
+    // The most that can wait ahead of a burst: a stamped burst with gap
+    // followers, an event, and four READY records of which the first needs a
+    // stamp. Then 20 bursts follow back to back.
+    $display("capture: the most entries ahead of a burst");
+    begin
+      int lost_before;
+      int gaps_long [4] = '{0, 0, 8, 0};
+      lost_before = lost_seen;
+      fork
+        begin
+          burst(0, gaps_long);
+          burst(0, gaps_long);
+          burst_train(0, 20);
+        end
+        begin
+          run(11);
+          for (int i = 0; i < 4; i++)
+            set_ready(0, !out_ready[0]);
+          @(negedge clk);
+          chan_flush[0] = 1'b1;
+          run(2);
+          @(negedge clk);
+          chan_flush[0] = 1'b0;
+        end
+      join
+      drain();
+      sort_frames();
+      compare("an event, four READY records and 22 bursts");
+      check("no burst lost in the worst case ahead of a burst", lost_seen == lost_before);
+    end
 
     // disarm
     $display("capture: disarm");

@@ -25,9 +25,26 @@ The unit runs on the free core clock with the control reset, because it must kee
 
 ## Structure
 
-Each stream has its own chain: a burst collector, a holding register for one finished burst, a queue of four `out_ready` changes, a slot for one timed event, and a serializer that turns one record at a time into entries. The serializer writes one entry per cycle into the stream's queue, a `yav1_ram_1r1w` of 1,024 x 18 bits (one DP16KD). It waits while the queue is full. A record that finds its holding place taken is lost and raises `lost`.
+Each stream has its own chain: a burst collector, a queue of finished bursts, a queue of four `out_ready` changes, a slot for one timed event, and a serializer that turns one record at a time into entries. The serializer writes one entry per cycle into the stream's queue, a `yav1_ram_1r1w` of 1,024 x 18 bits (one DP16KD). It waits while the queue is full. A record that finds its holding place taken is lost and raises `lost`.
+
+The burst queue is a head register, which the serializer reads, and a store of 16 bursts in distributed RAM behind it (82 bits each, 21 `TRELLIS_DPR16X4` per stream). A burst that completes goes straight to the head when the head is free and the store is empty. Otherwise it goes to the store, and the head is refilled from the store when its burst has been written.
 
 When more than one record is waiting, the serializer takes a frame start first, then an event, an `out_ready` change and a burst. A burst is written only after its beat 3, so an `out_ready` change inside a burst is written before it. A burst whose beats are not on consecutive unfrozen cycles gets a `FLAGS` entry and three `DATA` entries with the step to each later beat. Every record whose cycle lies before the stream's anchor, or more than 65,535 cycles after it, is written after a `STAMP`.
+
+### Burst queue depth
+
+A burst waits because the serializer is busy with records that go before it. When a burst completes, the most that can be ahead of it is the following:
+
+| Ahead of the burst | Entries |
+|---|---|
+| The record being written, a stamped burst with gap followers (`STAMP`, 2 `DATA`, `FLAGS`, `BURST`, 3 `DATA`) | 8 |
+| One event (`STAMP`, 2 `DATA` and the event) | 4 |
+| Four `READY` records, of which only the first after the event needs a stamp | 7 |
+| The burst's own record, at most | 8 |
+
+That is 27 entries, so the burst leaves the queue at most 27 cycles after it completes. A channel completes a burst at most once every four unfrozen cycles, which gives six more bursts in those 27 cycles, and seven places are enough. The queue has 17 (the head and the store), because a distributed RAM of 8 words costs as much as one of 16.
+
+With 17 places, a burst is lost only when the oldest waiting burst is still not written 68 cycles after it completed, when the eighteenth burst behind it arrives. Of those 68 entries, the burst itself and the record before it take at most 16, and the rest must be `READY` records and events. Events come from channel and core resets, a few in a frame, so the lane's `out_ready` would have to change about 40 times in 68 cycles. It changes only when the bridge starts or stops reading the lane.
 
 The freeze mark sits at 384 of 1,024 entries, not at half, because the freeze is held off while the bridge waits for a lane's words. The luma packet of a 64x64 block holds the bridge for about 2,051 core cycles, in which a channel can return 513 bursts at one every four cycles, each one entry when its beats follow each other. The 640 entries above the mark take those 513 and 127 more for `READY` records, stamps and the entries written after a freeze takes effect.
 
@@ -37,7 +54,7 @@ The packet builder reads the two queues in turn. It starts a packet when a queue
 
 | Figure | Value | Command |
 |---|---|---|
-| Fmax alone, seed 1, target 66.7 MHz | 88.18 MHz | `make capture-ooc` at commit 27abb09 |
+| Fmax alone, seed 1, target 66.7 MHz | 88.18 MHz | `make capture-ooc` at commit 27abb09, before the burst queue |
 | LUT4, FF | 1,526, 939 | `make capture-ooc` at commit 27abb09 |
 | DP16KD | 2 | `make capture-ooc` |
 | Whole image with the unit, at 6d58767 | 199 of 208 DP16KD, 38,016 LUT4, 42,400 FF | `make synth` |
@@ -47,7 +64,15 @@ Before the unit, the image of commit dc0ee36 took 197 DP16KD and 36,518 LUT4. Th
 
 ## Tests
 
-`make capture-test` runs `tb/unit/capture/tb_capture.sv` with the ASIC and the FPGA memory wrapper. The testbench drives the ports, writes the records that it expects from what it drives, decodes the packets as a host does, and compares the two per stream. It covers bursts with and without gaps and errors, both channels in the same cycles, `out_ready` changes inside and outside a freeze, deltas beyond 16 bits, random freezes with a slow host, a channel flush, an abort, a core reset, a host that stops with the freeze on and off, a lane wait in which both queues start at the mark and each channel returns 513 bursts with the freeze held off, the disarm and link loss. In that case the fill peaked at 902 entries.
+`make capture-test` runs `tb/unit/capture/tb_capture.sv` with the ASIC and the FPGA memory wrapper. The testbench drives the ports, writes the records that it expects from what it drives, decodes the packets as a host does, and compares the two per stream. It covers the following:
+
+* bursts with and without gaps and errors, both channels in the same cycles,
+* `out_ready` changes inside and outside a freeze, deltas beyond 16 bits,
+* random freezes with a slow host, a channel flush, an abort and a core reset,
+* a host that stops with the freeze on and off,
+* a lane wait in which both queues start at the mark and each channel returns 513 bursts with the freeze held off (the fill peaked at 902 entries),
+* 24 bursts back to back with an `out_ready` change inside each, a flush inside a burst with a gap followed by 12 retired bursts back to back, and the worst case of the table above followed by 20 bursts, each without a lost record,
+* the disarm and link loss.
 
 `make capture-faults` plants five faults in copies of the unit, and each must fail its named check. The fifth puts the mark back at 512, which loses records in the lane-wait case.
 
