@@ -92,6 +92,12 @@ synchronizers is missing from the synthesized netlist.
      - Gray FIFO
      - 18 ns
      - 8 ns
+   * - ``u_bridge.u_capture_sent_sync`` (capture words taken by the USB chip)
+     - host
+     - core
+     - ``yav1_sync2`` of a Gray count
+     - 8 ns
+     -
    * - ``u_bridge.u_status_sync`` (flush request, frame start)
      - core
      - host
@@ -159,7 +165,10 @@ which the capture records, and no wrong word would be taken.
 The write side of ``u_bridge.u_capture_fifo`` runs on the free core clock
 with the control reset, because the replay capture must keep running through
 a core reset. The capture unit (``u_capture``) reads core, control and read
-port signals on that same clock, so it adds no other crossing.
+port signals on that same clock, so it adds no other crossing. The count of
+capture words that the USB chip has taken comes back to it through
+``u_bridge.u_capture_sent_sync`` as a 6-bit Gray count, which steps at most
+once per host clock, like a FIFO's write pointer.
 
 Each reset synchronizer that takes a raw reset from another
 domain is listed by the check under reset release, as in this line from the

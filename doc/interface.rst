@@ -506,7 +506,7 @@ The capture runs on the free core clock with the control reset, so a core reset 
 Operation
 ~~~~~~~~~
 
-A rising ``CONTROL.capture_arm`` starts a capture at the next frame start. ``STATUS.capture_running`` reads 1 from the control cycle after the arm until the closing entries of both streams are queued. A falling arm ends the capture with an ``END`` entry in each stream, after the records that the capture has already collected. A burst that is not complete when the arm falls is not written. A rising arm is ignored while a capture is still ending, so you must wait for ``STATUS.capture_running`` to read 0 before you arm again.
+A rising ``CONTROL.capture_arm`` starts a capture at the next frame start. ``STATUS.capture_running`` reads 1 from the control cycle after the arm until the USB chip has taken the closing entries of both streams. A falling arm ends the capture with an ``END`` entry in each stream, after the records that the capture has already collected. A burst that is not complete when the arm falls is not written. A rising arm is ignored while a capture is still ending, so you must wait for ``STATUS.capture_running`` to read 0 before you arm again.
 
 Time is counted in unfrozen core cycles since the frame start, exactly as the trace stamps count it. Cycle 0 is the first unfrozen cycle after the core sees the frame start, and an event that happens in a frozen cycle takes the number of the next unfrozen cycle. Each stream keeps an anchor, the cycle of its previous timed record, and a frame start sets the anchor to 0. A timed record holds the number of cycles from the anchor to its own cycle, and its cycle then becomes the anchor.
 
@@ -605,9 +605,9 @@ Resets and link loss
    * - SDRAM channel
      - The capture continues. The channel's stream gets ``FLUSH``, and the retired reads appear as bursts with the error flag
    * - Host, on link loss
-     - The capture ends. Every entry not yet sent is discarded, the packet that the loss cut is dropped with the bridge's FIFO, and each stream queues one ``LINK_LOST`` entry, which is sent when the link is back. ``CONTROL.capture_arm`` is cleared
+     - The capture ends. Every entry not yet sent is discarded, the packet that the loss cut is dropped with the bridge's FIFO, and each stream whose closing entry has not been sent queues one ``LINK_LOST`` entry when the link is back. ``CONTROL.capture_arm`` is cleared
 
-A link loss after the ``END`` entries were queued but before they were sent also discards them and queues ``LINK_LOST`` instead, so every capture ends with exactly one closing entry per stream. The ``LINK_LOST`` packets are usually sent before the answer to your first request after reconnection, so a host that drops words until that answer can miss them. ``ERROR.link_lost`` tells you of the loss in either case.
+An entry counts as sent once the USB chip has taken its word. The bridge counts the capture words that the chip takes, and the capture compares that count with the words that it has handed over. A link loss before an ``END`` entry was sent discards it, wherever it waits (in the capture's queue, in the bridge's capture FIFO or in the bridge's output path), and its stream gets ``LINK_LOST`` instead. A stream whose ``END`` entry was sent before the loss gets nothing more. Every capture therefore ends with exactly one closing entry per stream. The ``LINK_LOST`` packets are usually sent before the answer to your first request after reconnection, so a host that drops words until that answer can miss them. ``ERROR.link_lost`` tells you of the loss in either case.
 
 Core boundary
 -------------

@@ -107,7 +107,7 @@ sorted by cycle (the cycle of beat 0 for a burst), then by channel or lane.
    * - ``flush <channel> <cycle>``
      - The channel flushed its core reads (refused by the replay, see below)
    * - ``link_lost <channel>``, ``end <channel>``
-     - The capture of that channel's stream ended by link loss or by disarming
+     - The capture of that channel's stream ended by disarming, or by a link loss before its ``END`` entry reached the USB chip. Every stream ends with exactly one of the two
 
 Any other line, a missing or extra field, a field that is not a whole decimal
 number, a channel or lane other than 0 or 1, an event before the first frame

@@ -183,6 +183,7 @@ module yav1_subsystem #(
   logic [1:0][31:0] out_data;
   logic             capture_valid, capture_ready;
   logic [31:0]      capture_data;
+  logic [5:0]       capture_sent;
 
   yav1_host_bridge #(.LANE_FIFO_LOG2(LANE_FIFO_LOG2)) u_bridge (
     .usb_clk (clk_host),
@@ -198,7 +199,7 @@ module yav1_subsystem #(
     .core_ce    (ce_core && core_run),
     .core_rst_n (rst_core_n),
     .out_valid, .out_ready, .out_data, .out_last, .out_fill, .lane_wait,
-    .capture_valid, .capture_ready, .capture_data,
+    .capture_valid, .capture_ready, .capture_data, .capture_sent,
     .ctrl_clk   (clk_ctrl),
     .ctrl_rst_n (rst_ctrl_n),
     .ctrl_req_valid (req_valid), .ctrl_req_ready (req_ready), .ctrl_req (req),
@@ -329,7 +330,8 @@ module yav1_subsystem #(
     .above_mark         (capture_half),
     .pkt_valid          (capture_valid),
     .pkt_ready          (capture_ready),
-    .pkt_data           (capture_data)
+    .pkt_data           (capture_data),
+    .pkt_sent           (capture_sent)
   );
 
 endmodule

@@ -29,7 +29,8 @@ module yav1_capture #(
 
   output logic             pkt_valid,
   input  logic             pkt_ready,
-  output logic [31:0]      pkt_data
+  output logic [31:0]      pkt_data,
+  input  logic [5:0]       pkt_sent
 );
 
   localparam int DEPTH = 2 ** DEPTH_LOG2;
@@ -62,7 +63,7 @@ module yav1_capture #(
   localparam logic [3:0] STEP_BEAT1 = 4'd5;
   localparam logic [3:0] STEP_BEAT3 = 4'd7;
 
-  typedef enum logic [2:0] {C_IDLE, C_ARMED, C_RECORD, C_WAIT, C_ENDING} capture_e;
+  typedef enum logic [2:0] {C_IDLE, C_ARMED, C_RECORD, C_WAIT, C_ENDING, C_CUT} capture_e;
   typedef enum logic [2:0] {K_START, K_EVENT, K_READY, K_BURST, K_FINAL} kind_e;
 
   typedef struct packed {
@@ -99,23 +100,27 @@ module yav1_capture #(
     end
 
   // decode the capture edges
-  logic arm_rise, arm_fall, link_drop, reset_rise, recording, first_cycle;
-  logic [1:0] stream_empty, final_written, stream_lost;
+  logic arm_rise, arm_fall, link_drop, link_rise, reset_rise, recording, first_cycle;
+  logic [1:0] stream_closed, stream_lost;
   logic       open_start, take_frame;
 
   assign arm_rise    = arm && !arm_last;
   assign arm_fall    = !arm && arm_last;
   assign link_drop   = !link_up && link_last;
+  assign link_rise   = link_up && !link_last;
   assign reset_rise  = !core_rst_n && !reset_last;
   assign recording   = state == C_RECORD;
   assign first_cycle = recording && first_pending && core_ce;
   assign open_start  = state == C_ARMED || state == C_RECORD || state == C_WAIT;
   assign take_frame  = frame_start && open_start && !link_drop && !arm_fall;
 
-  logic capture_cut, stream_quiet;
+  // A capture is idle only once both closing entries have reached the USB
+  // chip, so a link loss in any other state cuts it.
+  logic capture_cut, stream_quiet, cut_over;
 
-  assign capture_cut  = link_drop && (state != C_IDLE || stream_empty != 2'b11);
-  assign stream_quiet = final_written == 2'b11;
+  assign capture_cut  = link_drop && state != C_IDLE;
+  assign cut_over     = state == C_CUT && link_rise;
+  assign stream_quiet = stream_closed == 2'b11;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -149,8 +154,10 @@ module yav1_capture #(
         first_pending <= 1'b0;
 
       if (capture_cut) begin
-        state         <= C_ENDING;
+        state         <= C_CUT;
         first_pending <= 1'b0;
+      end else if (cut_over) begin
+        state <= C_ENDING;
       end else if (arm_fall && open_start) begin
         state         <= C_ENDING;
         first_pending <= 1'b0;
@@ -183,6 +190,12 @@ module yav1_capture #(
   logic [3:0] reset_code;
 
   assign reset_code = abort_seen || abort_req ? CODE_ABORT : CODE_CORE_RESET;
+
+  // packet builder state, used by the streams to see their closing entries go
+  typedef enum logic [1:0] {P_IDLE, P_HEADER, P_BODY} packet_e;
+
+  packet_e     packet;
+  logic        source, word_ready;
 
   // RAM read side, shared by the packet builder
   logic [1:0]                 ram_read;
@@ -262,7 +275,7 @@ module yav1_capture #(
     logic [3:0]  step, first_step, cur_step, next_step;
     logic [31:0] anchor, record_cycle;
     logic        with_stamp, with_flags, with_data;
-    logic        emit, record_done, room, written;
+    logic        emit, record_done, room;
     logic [17:0] entry;
 
     // Pick the next record. A pending frame start holds back everything
@@ -363,8 +376,6 @@ module yav1_capture #(
       .rdata (ram_data[s])
     );
 
-    assign stream_empty[s]  = wptr == rptr;
-
     // Send a stream once it has 64 entries, or once it has been quiet for 255
     // cycles, to keep the share of packet headers small.
     logic [7:0] quiet;
@@ -378,7 +389,6 @@ module yav1_capture #(
         quiet <= quiet + 8'd1;
 
     assign ready_to_send[s] = fill[s] >= (DEPTH_LOG2 + 1)'(SEND_FILL) || (fill[s] != '0 && quiet == 8'd255);
-    assign final_written[s] = written;
 
     // records that cannot be held
     logic ready_pop, event_pop, burst_pop;
@@ -429,7 +439,6 @@ module yav1_capture #(
         step             <= STEP_MAIN;
         anchor           <= '0;
         wptr             <= '0;
-        written <= 1'b0;
       end else begin
         flush_last <= chan_flush[s];
 
@@ -525,10 +534,8 @@ module yav1_capture #(
         if (record_done && cur_kind == K_START)
           start_valid <= 1'b0;
 
-        if (record_done && cur_kind == K_FINAL) begin
-          final_valid      <= 1'b0;
-          written <= 1'b1;
-        end
+        if (record_done && cur_kind == K_FINAL)
+          final_valid <= 1'b0;
 
         // a core reset cuts the burst in flight
         if (reset_rise && recording)
@@ -548,17 +555,25 @@ module yav1_capture #(
         end
 
         // close the capture
-        if (capture_cut || (arm_fall && open_start)) begin
-          final_valid      <= 1'b1;
-          final_code       <= capture_cut ? CODE_LINK_LOST : CODE_END;
-          written <= 1'b0;
-          burst_open       <= 1'b0;
-          start_valid      <= 1'b0;
+        if (arm_fall && open_start && !capture_cut) begin
+          final_valid <= 1'b1;
+          final_code  <= CODE_END;
+          burst_open  <= 1'b0;
+          start_valid <= 1'b0;
         end
 
-        // A link loss leaves nothing worth sending, so the queue is emptied
-        // and only the closing record is written.
+        // A link loss leaves nothing worth sending, so the queue is emptied.
+        // The closing entry waits until the link is back, because only then
+        // is it known whether the one already sent reached the chip.
+        if (cut_over && !stream_closed[s]) begin
+          final_valid <= 1'b1;
+          final_code  <= CODE_LINK_LOST;
+        end
+
         if (capture_cut) begin
+          final_valid <= 1'b0;
+          burst_open  <= 1'b0;
+          start_valid <= 1'b0;
           done_valid  <= 1'b0;
           store_head  <= '0;
           store_tail  <= '0;
@@ -588,13 +603,9 @@ module yav1_capture #(
 
   // Build CAPTURE packets of at most 256 entries from what is already queued,
   // taking the streams in turn.
-  typedef enum logic [1:0] {P_IDLE, P_HEADER, P_BODY} packet_e;
-
-  packet_e     packet;
-  logic        source, last_source, pick_source, pick_found;
+  logic        last_source, pick_source, pick_found;
   logic [8:0]  reads_left, words_left;
   logic [8:0]  pick_length;
-  logic        word_ready;
   logic [DEPTH_LOG2:0] pick_fill;
 
   always_comb begin
@@ -666,5 +677,55 @@ module yav1_capture #(
           packet <= P_IDLE;
       endcase
     end
+
+  // Follow each closing entry to the USB chip. The bridge counts the capture
+  // words that the chip has taken, and the entry has arrived once that count
+  // passes the word that carried it. At most 20 words lie between the counts
+  // (16 in the bridge's FIFO and 4 in its output path), so six bits suffice.
+  logic [5:0] handed;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      handed <= '0;
+    else if (link_rise)
+      // The host reset dropped the words still on their way, so the count
+      // starts again from the bridge's.
+      handed <= pkt_sent;
+    else if (pkt_valid && pkt_ready)
+      handed <= handed + 1'b1;
+
+  for (genvar s = 0; s < 2; s++) begin : g_close
+    logic       close_entry, close_handed, close_reached, closed;
+    logic [5:0] close_word;
+
+    assign close_entry   = ram_data[s] == {ENTRY_EVENT, CODE_END, 12'd0}
+                        || ram_data[s] == {ENTRY_EVENT, CODE_LINK_LOST, 12'd0};
+    assign close_reached = $signed(6'(pkt_sent - close_word)) >= 0;
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        close_handed <= 1'b0;
+        close_word   <= '0;
+        closed       <= 1'b1;
+      end else begin
+        // note the word that carries the closing entry
+        if (packet == P_BODY && word_ready && pkt_ready && source == 1'(s) && close_entry) begin
+          close_handed <= 1'b1;
+          close_word   <= handed + 1'b1;
+        end
+        if (close_handed && close_reached)
+          closed <= 1'b1;
+
+        // open the stream at the arm, forget a word that a link loss dropped
+        if (state == C_IDLE && arm_rise && link_up) begin
+          close_handed <= 1'b0;
+          closed       <= 1'b0;
+        end
+        if (cut_over)
+          close_handed <= 1'b0;
+      end
+
+    assign stream_closed[s] = closed;
+  end
 
 endmodule

@@ -40,6 +40,7 @@ module yav1_host_bridge
   input  logic             capture_valid,
   output logic             capture_ready,
   input  logic [31:0]      capture_data,
+  output logic [5:0]       capture_sent,
 
   input  logic             ctrl_clk,
   input  logic             ctrl_rst_n,
@@ -85,6 +86,7 @@ module yav1_host_bridge
   logic        rx_valid, rx_ready, tx_valid, tx_ready;
   logic [31:0] rx_data, tx_data;
   logic        output_first;
+  logic        tx_capture, capture_taken;
 
   yav1_host_phy u_phy (
     .clk          (usb_clk),
@@ -106,6 +108,8 @@ module yav1_host_bridge
     .tx_valid     (tx_valid),
     .tx_ready     (tx_ready),
     .tx_data      (tx_data),
+    .tx_mark      (tx_capture),
+    .mark_taken   (capture_taken),
     .output_first (output_first)
   );
 
@@ -261,6 +265,42 @@ module yav1_host_bridge
   );
 
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // Mark capture words on their way to the chip. The transmitter loads its
+  // output register whenever the register is free, so the mark follows the
+  // same rule.
+  always_ff @(posedge usb_clk or negedge host_rst_n)
+    if (!host_rst_n)
+      tx_capture <= 1'b0;
+    else if (!tx_valid || tx_ready)
+      tx_capture <= src_valid[SRC_CAPTURE] && src_ready[SRC_CAPTURE];
+
+  // Count the capture words that the chip has taken, in Gray code towards the
+  // capture. Only power-on clears the count, because the capture compares it
+  // with its own count of words handed over across a host reset.
+  logic [5:0] sent_binary, sent_gray, sent_gray_core, sent_step;
+
+  assign sent_step = sent_binary + 1'b1;
+
+  always_ff @(posedge usb_clk or negedge por_host_n)
+    if (!por_host_n) begin
+      sent_binary <= '0;
+      sent_gray   <= '0;
+    end else if (capture_taken) begin
+      sent_binary <= sent_step;
+      sent_gray   <= sent_step ^ (sent_step >> 1);
+    end
+
+  yav1_sync2 #(.WIDTH(6)) u_capture_sent_sync (
+    .clk   (core_clk),
+    .rst_n (ctrl_rst_n),
+    .d     (sent_gray),
+    .q     (sent_gray_core)
+  );
+
+  for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : g_sent_binary
+    assign capture_sent[bit_index] = ^sent_gray_core[5:bit_index];
+  end
 
   // Packets are framed by their length field, so the last flags are not needed here.
   for (genvar source = 0; source < 3; source++) begin : g_source

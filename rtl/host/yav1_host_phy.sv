@@ -25,6 +25,8 @@ module yav1_host_phy #(
   input  logic        tx_valid,
   output logic        tx_ready,
   input  logic [31:0] tx_data,
+  input  logic        tx_mark,
+  output logic        mark_taken,
   input  logic        output_first
 );
 
@@ -171,6 +173,25 @@ module yav1_host_phy #(
       tx_count <= tx_count_next;
       tx_ready <= tx_count_next != 2'd2;
     end
+
+  // Follow marked words to the chip. The flag is cleared by the same reset as
+  // the write strobe's pad register, so a word that a reset keeps from the
+  // chip is never reported as taken. The chip takes the word on the edge
+  // after the flag rises.
+  logic [1:0] tx_slot_mark;
+  logic       mark_pad;
+
+  always_ff @(posedge clk)
+    if (tx_push)
+      tx_slot_mark[tx_tail] <= tx_mark;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      mark_pad <= 1'b0;
+    else
+      mark_pad <= send && tx_slot_mark[tx_head];
+
+  assign mark_taken = mark_pad;
 
   // Decide the wish to read or write from the pad flags into registers, so
   // that a flag passes one LUT before its fabric register and the direction

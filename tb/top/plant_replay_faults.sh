@@ -67,7 +67,7 @@ plant abort_code "s/event_new_code = reset_code;/event_new_code = s == 0 ? reset
 
 # a disarm ends the capture with LINK_LOST
 throttle
-plant closing_code "s/capture_cut \? CODE_LINK_LOST : CODE_END/capture_cut ? CODE_LINK_LOST : CODE_LINK_LOST/" \
+plant closing_code "s/final_code  <= CODE_END;/final_code  <= CODE_LINK_LOST;/" \
   "not END" &
 
 wait

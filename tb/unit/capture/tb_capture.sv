@@ -19,10 +19,22 @@ module tb_capture;
   logic running, lost, above_mark;
   logic pkt_valid, pkt_ready;
   logic [31:0] pkt_data;
+  logic [5:0] pkt_sent = '0;
 
   always #5 clk = !clk;
 
   yav1_capture dut (.*);
+
+  // ------------------------------------------------------------------
+  // Bridge: words wait in its FIFO and output path until the chip takes
+  // them, and a link loss drops what is still there
+  // ------------------------------------------------------------------
+
+  localparam int FLIGHT_WORDS = 20;
+
+  logic [31:0] in_flight [$];
+  int          words_sent = 0;
+  logic [5:0]  sent_delay [2] = '{6'd0, 6'd0};
 
   // ------------------------------------------------------------------
   // Freeze and host pace
@@ -32,6 +44,8 @@ module tb_capture;
   bit  freeze_on_mark = 1'b1;
   int  host_pct = 100;       // chance that the host takes a word
   bit  host_stopped = 1'b0;
+  bit  bridge_hold = 1'b0;   // words stay in the bridge model
+  int  bridge_budget = -1;   // words that may still leave it, -1 for any
   int  frozen_total = 0;
   int  peak_fill = 0;
 
@@ -52,7 +66,7 @@ module tb_capture;
       freeze_left = 0;
     else
       frozen_total++;
-    pkt_ready = link_up && !host_stopped && $urandom_range(99) < host_pct;
+    pkt_ready = link_up && !host_stopped && in_flight.size() < FLIGHT_WORDS && $urandom_range(99) < host_pct;
   end
 
   always @(posedge clk)
@@ -267,29 +281,49 @@ module tb_capture;
     endcase
   endfunction
 
-  always @(posedge clk)
-    if (pkt_valid && pkt_ready) begin
-      if (header_left == 0) begin
-        if (pkt_data[31:28] != 4'd6 || pkt_data[25:16] != '0 || pkt_data[15:0] == 0 || pkt_data[15:0] > 256) begin
-          bad++;
-          $display("capture: FAIL bad CAPTURE header %08x", pkt_data);
-        end
-        header_left = int'(pkt_data[15:0]);
-        header_stream = int'(pkt_data[27:26]);
-        packets++;
-      end else begin
-        if (pkt_data[31:18] != '0) begin
-          bad++;
-          $display("capture: FAIL payload word %08x has bits above 17", pkt_data);
-        end
-        decode_entry(header_stream, pkt_data[17:0]);
-        header_left--;
-      end
+  always @(posedge clk) begin
+    logic [31:0] word;
+    if (link_up && !bridge_hold && bridge_budget != 0 && in_flight.size() > 0) begin
+      word = in_flight.pop_front();
+      words_sent++;
+      if (bridge_budget > 0)
+        bridge_budget--;
+      decode_word(word);
     end
+    if (pkt_valid && pkt_ready)
+      in_flight.push_back(pkt_data);
 
-  // A link loss cuts the packet that is on its way.
-  always @(negedge link_up)
+    // the count reaches the capture through a two-stage synchronizer
+    pkt_sent      <= sent_delay[1];
+    sent_delay[1] <= sent_delay[0];
+    sent_delay[0] <= 6'(words_sent);
+  end
+
+  function automatic void decode_word(input logic [31:0] word);
+    if (header_left == 0) begin
+      if (word[31:28] != 4'd6 || word[25:16] != '0 || word[15:0] == 0 || word[15:0] > 256) begin
+        bad++;
+        $display("capture: FAIL bad CAPTURE header %08x", word);
+      end
+      header_left = int'(word[15:0]);
+      header_stream = int'(word[27:26]);
+      packets++;
+    end else begin
+      if (word[31:18] != '0) begin
+        bad++;
+        $display("capture: FAIL payload word %08x has bits above 17", word);
+      end
+      decode_entry(header_stream, word[17:0]);
+      header_left--;
+    end
+  endfunction
+
+  // A link loss cuts the packet that is on its way and drops the words that
+  // the bridge still holds.
+  always @(negedge link_up) begin
     header_left = 0;
+    in_flight.delete();
+  end
 
   // ------------------------------------------------------------------
   // Stimulus
@@ -369,11 +403,32 @@ module tb_capture;
     guard = 0;
     cycles(5);
     while ((dut.fill[0] != 0 || dut.fill[1] != 0 || int'(dut.packet) != 0 || dut.g_stream[0].busy
-            || dut.g_stream[1].busy) && guard < 200000) begin
+            || dut.g_stream[1].busy || in_flight.size() != 0) && guard < 200000) begin
       @(posedge clk);
       guard++;
     end
     cycles(20);
+  endtask
+
+  // wait until the capture has handed a number of words that the bridge model holds
+  task automatic wait_handed(input int count);
+    int guard;
+    guard = 0;
+    while ((in_flight.size() < count || dut.fill[0] != 0 || dut.fill[1] != 0 || int'(dut.packet) != 0)
+           && guard < 2000) begin
+      @(posedge clk);
+      guard++;
+    end
+  endtask
+
+  // expect LINK_LOST instead of the END of the streams given
+  task automatic replace_end(input bit [1:0] streams);
+    for (int s = 0; s < 2; s++)
+      if (streams[s]) begin
+        if (expected[s].size() > 0 && expected[s][expected[s].size() - 1] == "end")
+          void'(expected[s].pop_back());
+        expected[s].push_back("link_lost");
+      end
   endtask
 
   int checks = 0, failures = 0;
@@ -715,6 +770,92 @@ module tb_capture;
     compare("END in both streams after the disarm");
     check("STATUS running clear after END", !running);
 
+    // a link loss after both END entries reached the chip adds nothing
+    $display("capture: link loss after the END entries were sent");
+    @(negedge clk);
+    link_up = 1'b0;
+    cycles(50);
+    @(negedge clk);
+    link_up = 1'b1;
+    drain();
+    compare("no closing entry after a link loss with the capture closed");
+    check("STATUS running clear after a link loss with the capture closed", !running);
+
+    // END entries that wait in the bridge when the link drops are replaced
+    $display("capture: link loss with both END entries in the bridge");
+    @(negedge clk);
+    arm = 1'b1;
+    cycles(3);
+    start_frame(11);
+    burst(0, no_gaps);
+    burst(1, gaps_b);
+    drain();
+    bridge_hold = 1'b1;
+    @(negedge clk);
+    arm = 1'b0;
+    wait_handed(4);
+    check("STATUS running while the END entries wait in the bridge", running);
+    @(negedge clk);
+    replace_end(2'b11);
+    link_up = 1'b0;
+    cycles(50);
+    @(negedge clk);
+    link_up = 1'b1;
+    bridge_hold = 1'b0;
+    drain();
+    compare("LINK_LOST in place of END entries held in the bridge");
+    check("STATUS running clear after LINK_LOST is sent", !running);
+
+    // one END entry reached the chip and the other did not
+    $display("capture: link loss with one END entry sent");
+    @(negedge clk);
+    arm = 1'b1;
+    cycles(3);
+    start_frame(12);
+    burst(0, no_gaps);
+    burst(1, no_gaps);
+    drain();
+    bridge_budget = 2;
+    @(negedge clk);
+    arm = 1'b0;
+    wait_handed(4);
+    cycles(10);
+    begin
+      bit [1:0] unsent;
+      for (int s = 0; s < 2; s++)
+        unsent[s] = decoded[s].size() == 0 || decoded[s][decoded[s].size() - 1] != "end";
+      check("exactly one END entry reached the chip", unsent == 2'b01 || unsent == 2'b10);
+      @(negedge clk);
+      replace_end(unsent);
+      link_up = 1'b0;
+    end
+    cycles(50);
+    @(negedge clk);
+    link_up = 1'b1;
+    bridge_budget = -1;
+    drain();
+    compare("END in one stream and LINK_LOST in the other");
+
+    // END entries still in the capture's queue are dropped as well
+    $display("capture: link loss with both END entries queued");
+    @(negedge clk);
+    arm = 1'b1;
+    cycles(3);
+    start_frame(13);
+    burst(0, no_gaps);
+    drain();
+    @(negedge clk);
+    arm = 1'b0;
+    cycles(20);
+    @(negedge clk);
+    replace_end(2'b11);
+    link_up = 1'b0;
+    cycles(50);
+    @(negedge clk);
+    link_up = 1'b1;
+    drain();
+    compare("LINK_LOST in place of END entries in the queue");
+
     // link loss ends a capture, and what was queued is dropped
     $display("capture: link loss");
     @(negedge clk);
@@ -732,15 +873,14 @@ module tb_capture;
         void'(expected[s].pop_back());
       expected[s].push_back("link_lost");
     end
-    cycles(5);
-    check("STATUS running clear after LINK_LOST is queued", !running);
-    cycles(50);
+    cycles(55);
     @(negedge clk);
     link_up = 1'b1;
     host_stopped = 1'b0;
     cycles(5);
     drain();
     compare("LINK_LOST alone after a link loss");
+    check("STATUS running clear after LINK_LOST is queued and sent", !running);
 
     // without the freeze a stopped host overflows the queue
     $display("capture: host stopped without the freeze");

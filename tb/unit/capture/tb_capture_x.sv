@@ -13,6 +13,7 @@ module tb_capture_x;
   logic pkt_ready = 1'b1;
   logic running, lost, above_mark, pkt_valid;
   logic [31:0] pkt_data;
+  logic [5:0] pkt_sent = '0;
   int unknown = 0, words = 0;
 
   always #5 clk = !clk;
@@ -32,6 +33,14 @@ module tb_capture_x;
       if (pkt_valid && pkt_ready)
         words++;
     end
+
+  // every word handed over reaches the chip two cycles later
+  logic [5:0] sent_delay = '0;
+
+  always @(posedge clk) begin
+    sent_delay <= 6'(words);
+    pkt_sent   <= sent_delay;
+  end
 
   initial begin
     repeat (3) @(posedge clk);

@@ -22,6 +22,7 @@ The unit runs on the free core clock with the control reset, because it must kee
 | `lost` | out | 1 | A record was lost, held for two cycles so that a control edge sees it |
 | `above_mark` | out | 1 | A queue holds more than `FREEZE_MARK` (384) entries, freezes the core |
 | `pkt_valid`, `pkt_ready`, `pkt_data` | out, in, out | 1, 1, 32 | Packet words towards the bridge's capture FIFO |
+| `pkt_sent` | in | 6 | Capture words that the USB chip has taken, counted by the bridge from power-on and synchronized to this clock |
 
 ## Structure
 
@@ -50,6 +51,14 @@ The freeze mark sits at 384 of 1,024 entries, not at half, because the freeze is
 
 The packet builder reads the two queues in turn. It starts a packet when a queue holds 64 entries, or when it holds any and nothing was written to it for 255 cycles, and takes at most 256 entries. The header is sent first, then the entries, read one per cycle from the RAM with its output register as the only buffer.
 
+### Closing entries
+
+The unit counts the words that it hands to the bridge, and notes the count after the word that carries each stream's closing entry (`END` or `LINK_LOST`). The bridge marks the capture words as they leave its capture FIFO and counts each one when the USB chip takes it, in a count that only power-on clears. It sends the count in Gray code through a synchronizer on the core clock, to `pkt_sent`. A closing entry has reached the chip once `pkt_sent` has passed the noted count. At most 20 words lie between the two counts (16 in the bridge's capture FIFO, one in the transmitter's output register, two in the bus engine's buffer and one in the pad register), so six bits are enough for the comparison.
+
+The capture stays running (`C_ENDING`) until both closing entries have reached the chip. A link loss in any state but `C_IDLE` empties both queues and waits in `C_CUT` until the link is back. The bridge is held in reset for the whole time, so by then no further capture word can reach the chip, and each stream whose closing entry has not reached it queues `LINK_LOST`. A stream whose `END` entry was taken before the loss gets nothing more. When the link returns, the unit sets its own count to `pkt_sent`, because the host reset dropped the words that were still on their way.
+
+The chip takes a word on the `usb_clk` edge after the write strobe's pad register goes low. The mark that the bridge counts is set on the same edge, in a register with the same reset as that pad register, so a reset that keeps a word from the chip also keeps it from the count, whether or not `usb_clk` runs.
+
 ## Figures
 
 | Figure | Value | Command |
@@ -64,7 +73,7 @@ Before the unit, the image of commit dc0ee36 took 197 DP16KD and 36,518 LUT4. Th
 
 ## Tests
 
-`make capture-test` runs `tb/unit/capture/tb_capture.sv` with the ASIC and the FPGA memory wrapper. The testbench drives the ports, writes the records that it expects from what it drives, decodes the packets as a host does, and compares the two per stream. It covers the following:
+`make capture-test` runs `tb/unit/capture/tb_capture.sv` with the ASIC and the FPGA memory wrapper. The testbench drives the ports, writes the records that it expects from what it drives, decodes the packets as a host does, and compares the two per stream. A model of the bridge holds up to 20 handed words, passes them on one per cycle unless the case holds them, drops them on a link loss and returns the count of words passed on through two registers. The testbench covers the following:
 
 * bursts with and without gaps and errors, both channels in the same cycles,
 * `out_ready` changes inside and outside a freeze, deltas beyond 16 bits,
@@ -72,7 +81,8 @@ Before the unit, the image of commit dc0ee36 took 197 DP16KD and 36,518 LUT4. Th
 * a host that stops with the freeze on and off,
 * a lane wait in which both queues start at the mark and each channel returns 513 bursts with the freeze held off (the fill peaked at 902 entries),
 * 24 bursts back to back with an `out_ready` change inside each, a flush inside a burst with a gap followed by 12 retired bursts back to back, and the worst case of the table above followed by 20 bursts, each without a lost record,
-* the disarm and link loss.
+* the disarm, a link loss after both `END` entries were sent, with both held in the bridge, with one sent and one held, and with both still in the queue,
+* a link loss while recording.
 
 `make capture-faults` plants five faults in copies of the unit, and each must fail its named check. The fifth puts the mark back at 512, which loses records in the lane-wait case.
 
