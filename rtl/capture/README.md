@@ -66,6 +66,7 @@ The chip takes a word on the `usb_clk` edge after the write strobe's pad registe
 | Fmax alone, seed 1, target 66.7 MHz | 88.18 MHz | `make capture-ooc` at commit 27abb09, before the burst queue |
 | LUT4, FF | 1,526, 939 | `make capture-ooc` at commit 27abb09 |
 | DP16KD | 2 | `make capture-ooc` |
+| LUT4, FF and distributed RAM after synthesis, with the burst queue | 1,757, 984 and 42 `TRELLIS_DPR16X4` (1,526 and 939 without it) | synthesis step of `make capture-ooc` |
 | Whole image with the unit, at 6d58767 | 199 of 208 DP16KD, 38,016 LUT4, 42,400 FF | `make synth` |
 | Whole image at 39d3ec4 | 201 of 208 DP16KD, 40,243 LUT4, 40,960 FF | `make synth` |
 
