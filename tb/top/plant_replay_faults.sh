@@ -7,6 +7,10 @@ set -u
 build=${1:?build directory}
 model_lib=${2:?model library}
 shift 2
+case "$model_lib" in
+  /*) ;;
+  *) model_lib=$PWD/$model_lib ;;
+esac
 sources=("$@")
 mkdir -p "$build"
 capture=rtl/capture/yav1_capture.sv
@@ -28,7 +32,7 @@ plant() {
     if [ "$source" = "$capture" ]; then list+=("$dir/yav1_capture.sv"); else list+=("$source"); fi
   done
   if ! verilator --binary --timing -O2 -j 1 --top-module tb_top -Mdir "$dir/obj" -Wno-fatal -Wno-lint -Wno-style \
-       -CFLAGS "-std=c++17 -O1 -I$PWD/model/include" -LDFLAGS "$PWD/$model_lib" "${list[@]}" \
+       -CFLAGS "-std=c++17 -O1 -I$PWD/model/include" -LDFLAGS "$model_lib" "${list[@]}" \
        > "$dir/build.log" 2>&1; then
     echo "replay-faults: $name did not build" > "$dir/result"
     return

@@ -67,7 +67,7 @@ plant freeze_late "s/\(DEPTH_LOG2 \+ 1\)'\(FREEZE_MARK\) \|\| fill\[1\] > \(DEPT
 
 # the freeze mark at half depth, which leaves no room for a lane wait of 513 bursts
 plant mark_half "s/parameter int FREEZE_MARK = 384/parameter int FREEZE_MARK = 512/" \
-  "no record lost in the lane wait"
+  "513 bursts above the mark fit the queue"
 
 echo "capture-faults: $caught caught, $missed missed"
 [ "$missed" -eq 0 ] && [ "$caught" -gt 0 ]

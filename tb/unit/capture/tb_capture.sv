@@ -681,7 +681,7 @@ module tb_capture;
       if (i % 128 == 100)
         set_ready(0, !out_ready[0]);
     end
-    check($sformatf("513 bursts above the mark fit the queue (peak %0d)", peak_fill), peak_fill <= 1024);
+    check($sformatf("513 bursts above the mark fit the queue, which never fills (peak %0d)", peak_fill), peak_fill < 1024);
     check("no record lost in the lane wait", lost_seen == 0);
     freeze_on_mark = 1'b1;
     host_stopped = 1'b0;

@@ -85,6 +85,6 @@ Before the unit, the image of commit dc0ee36 took 197 DP16KD and 36,518 LUT4. Th
 * the disarm, a link loss after both `END` entries were sent, with both held in the bridge, with one sent and one held, and with both still in the queue,
 * a link loss while recording.
 
-`make capture-faults` plants five faults in copies of the unit, and each must fail its named check. The fifth puts the mark back at 512, which loses records in the lane-wait case.
+`make capture-faults` plants five faults in copies of the unit, and each must fail its named check. The fifth puts the mark back at 512, which fills the queue in the lane-wait case. The burst queue then holds the few bursts that find the queue full, so the case checks that the queue never fills rather than that no record is lost.
 
 `make capture-fourstate` runs a short sequence in Icarus (arm, frame start, one burst, an `out_ready` change, a core reset and the disarm) and fails if `running`, `lost`, `above_mark` or `pkt_valid` is unknown in any cycle after reset, or the data of a word sent is.
