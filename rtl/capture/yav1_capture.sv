@@ -377,18 +377,28 @@ module yav1_capture #(
     );
 
     // Send a stream once it has 64 entries, or once it has been quiet for 255
-    // cycles, to keep the share of packet headers small.
+    // cycles, to keep the share of packet headers small. LINK_LOST goes out
+    // at once, so that it comes ahead of the answers of the new session.
     logic [7:0] quiet;
+    logic       send_now;
 
     always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n)
-        quiet <= '0;
-      else if (emit)
-        quiet <= '0;
-      else if (quiet != 8'd255)
-        quiet <= quiet + 8'd1;
+      if (!rst_n) begin
+        quiet    <= '0;
+        send_now <= 1'b0;
+      end else begin
+        if (emit)
+          quiet <= '0;
+        else if (quiet != 8'd255)
+          quiet <= quiet + 8'd1;
 
-    assign ready_to_send[s] = fill[s] >= (DEPTH_LOG2 + 1)'(SEND_FILL) || (fill[s] != '0 && quiet == 8'd255);
+        if (cut_over)
+          send_now <= 1'b1;
+        else if (fill[s] == '0 && !final_valid)
+          send_now <= 1'b0;
+      end
+
+    assign ready_to_send[s] = fill[s] >= (DEPTH_LOG2 + 1)'(SEND_FILL) || (fill[s] != '0 && (quiet == 8'd255 || send_now));
 
     // records that cannot be held
     logic ready_pop, event_pop, burst_pop;

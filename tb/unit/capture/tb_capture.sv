@@ -802,6 +802,10 @@ module tb_capture;
     @(negedge clk);
     link_up = 1'b1;
     bridge_hold = 1'b0;
+    cycles(40);
+    check("LINK_LOST sent within 40 cycles of the link's return",
+          decoded[0].size() > 0 && decoded[0][decoded[0].size() - 1] == "link_lost"
+          && decoded[1].size() > 0 && decoded[1][decoded[1].size() - 1] == "link_lost");
     drain();
     compare("LINK_LOST in place of END entries held in the bridge");
     check("STATUS running clear after LINK_LOST is sent", !running);

@@ -55,7 +55,7 @@ The packet builder reads the two queues in turn. It starts a packet when a queue
 
 The unit counts the words that it hands to the bridge, and notes the count after the word that carries each stream's closing entry (`END` or `LINK_LOST`). The bridge marks the capture words as they leave its capture FIFO and counts each one when the USB chip takes it, in a count that only power-on clears. It sends the count in Gray code through a synchronizer on the core clock, to `pkt_sent`. A closing entry has reached the chip once `pkt_sent` has passed the noted count. At most 20 words lie between the two counts (16 in the bridge's capture FIFO, one in the transmitter's output register, two in the bus engine's buffer and one in the pad register), so six bits are enough for the comparison.
 
-The capture stays running (`C_ENDING`) until both closing entries have reached the chip. A link loss in any state but `C_IDLE` empties both queues and waits in `C_CUT` until the link is back. The bridge is held in reset for the whole time, so by then no further capture word can reach the chip, and each stream whose closing entry has not reached it queues `LINK_LOST`. A stream whose `END` entry was taken before the loss gets nothing more. When the link returns, the unit sets its own count to `pkt_sent`, because the host reset dropped the words that were still on their way.
+The capture stays running (`C_ENDING`) until both closing entries have reached the chip. A link loss in any state but `C_IDLE` empties both queues and waits in `C_CUT` until the link is back. The bridge is held in reset for the whole time, so by then no further capture word can reach the chip, and each stream whose closing entry has not reached it queues `LINK_LOST`. A stream whose `END` entry was taken before the loss gets nothing more. When the link returns, the unit sets its own count to `pkt_sent`, because the host reset dropped the words that were still on their way. A `LINK_LOST` entry is sent as soon as it is queued, without the 255-cycle wait, so that it usually arrives ahead of the answer to the new session's first request.
 
 The chip takes a word on the `usb_clk` edge after the write strobe's pad register goes low. The mark that the bridge counts is set on the same edge, in a register with the same reset as that pad register, so a reset that keeps a word from the chip also keeps it from the count, whether or not `usb_clk` runs.
 
