@@ -148,6 +148,20 @@ The SDRAM clock can be held for 6 us at most, because the SDRAM model fails on a
 | Packet time-out never fires | `host_restart_mid_burst` | First request of the new session |
 | Core reset cancels loads | `abort_load_fences` | Region complete after the abort |
 
+## Collisions
+
+These scenarios check the outcomes that the interface document fixes where a host request or a capture record meets a reset, a link loss or a stalled lane. The testbench polls the host program also while the chip model holds 64 host words, so a step's time limit runs out even when the device takes no word. Where the device stops answering, the scenario fails at that limit and ends there instead of at the simulation limit.
+
+For these checks the testbench also counts the `READ` commands at each channel's SDRAM pins, the bursts with an error beat at the core port while the capture records, the reads in flight at channel B's core port, and the host words that the bridge has read from the chip model.
+
+| Scenario | Case | Rule |
+|---|---|---|
+| `start_after_core_reset` | `CONTROL.core_reset` is set for 2 us and cleared by a write with a `FRAME_START` directly behind it in the same run of host words. Later a start is sent while the bit is set | The first start is accepted at once. `STATUS` reads frame running with core ready 0, `SLOT_IN_USE` holds the frame's slots and region, `ERROR.start_rejected` stays clear and the frame matches the model. The second start is rejected and sends no lane packet, and a start after the release matches the model |
+| `core_reset_in_start_wait` | After one frame, so that the start-up takes 2,048 cycles, the core reset is set and cleared and a start 3 us later waits for `core_ready`. `CONTROL.core_reset` is then held for 1, 5 and 20 us in three rounds, each inside the wait | Both lanes end the frame with an aborted `EOF` of status 0x0002, and the next frame, started once `core_ready` reads 1, matches the model |
+| `load_held_channel` | For channel A and then B, a `LOAD_BEGIN` while `CONTROL.channel_x_reset` is set, with two bursts, `LOAD_END` and the release behind it. Then a granted load whose channel is reset with 16 of its bursts, `LOAD_END` and the release behind the reset write | The held claim is refused with 0x04, its writes set `ERROR.write_without_claim` and no other `LOAD_ACK` follows. The cut load ends with 0x11. In both cases a `REG_READ` behind the release is answered within 50 us and a reload completes with 0x10. The frame on the reloaded slot matches the model |
+| `capture_link_loss_end` | 15 rounds of a 64x64 frame with the capture armed, then a disarm, and `usb_clk` stopped for 4 us at 0 to 6.5 us in steps of 0.5 us after the bridge has read the disarm's last word, and at 5.5 us once more. Each round reconnects with `SYNC` and a `REG_READ` of `ID` | Each stream ends with exactly one closing entry, `END` or `LINK_LOST`, within 100 us of the reconnection, and `ERROR.link_lost` is set |
+| `capture_burst_records` | The capture records 256x128 frames of the model's `alternate-superblocks` stream (seeds 27 and 23) with a host that reads at full rate. The frame of seed 23 then runs three more times with `CONTROL.channel_b_reset` set for 3, 8 and 13 us once 8,000 lane words have arrived and channel B has 8 reads in flight | `ERROR.capture_overflow` stays clear, both streams end with `END`, and each stream holds one `BURST` record per burst at its channel's core port, flagged exactly where a beat had an error. Without a reset the records also equal the `READ` commands at the channel's pins, lane 1's `out_ready` changes at least once and the frame matches the model. With a reset, stream 1 holds one `FLUSH`, its unflagged records are no more than the pins' `READ` commands, a lane whose `EOF` reports no retired read matches the model, and the three flushes together retire at least one read |
+
 ## FPGA build
 
 With `FPGA_TOP` defined, `tb_top` instantiates `yav1_fpga_top` with the FPGA wrappers instead of the subsystem with the ASIC wrappers. A 25 MHz oscillator drives the PLL, and the core and sdram clocks come from its outputs. The core drift knob moves the oscillator, so both PLL outputs drift together, and the sdram pause knob holds the PLL's `CLKOP` low. The knob only slows the oscillator, whatever its sign, because the SDRAM controller times tRC and tRFC as exactly 6 cycles of 10 ns and a fast oscillator fails the SDRAM model's check. The FPGA top keeps its SDRAM power-up wait of 20,000 cycles, where the ASIC build shortens it to 2,000. A load that reaches a channel still in reset is cancelled, so the host program starts only when both channels are up, about 201 us after reset.
