@@ -69,6 +69,7 @@ The chip takes a word on the `usb_clk` edge after the write strobe's pad registe
 | LUT4, FF and distributed RAM after synthesis, with the burst queue | 1,757, 984 and 42 `TRELLIS_DPR16X4` (1,526 and 939 without it) | synthesis step of `make capture-ooc` |
 | Whole image with the unit, at 6d58767 | 199 of 208 DP16KD, 38,016 LUT4, 42,400 FF | `make synth` |
 | Whole image at 39d3ec4 | 201 of 208 DP16KD, 40,243 LUT4, 40,960 FF | `make synth` |
+| Whole image with the burst queue, at 503ed2b | 201 of 208 DP16KD, 40,638 LUT4, 41,238 FF, 666 `TRELLIS_DPR16X4` | `make synth` |
 
 Before the unit, the image of commit dc0ee36 took 197 DP16KD and 36,518 LUT4. The serializer works out the delta to the anchor and the stamp decision of both timed record kinds from registers, and the record kind only selects between them. With one subtract and compare behind the kind, the unit with beat records reached only 64.78 MHz (commit 8bbfaf4), on a path from the serializer's state through the choice of record, the 32-bit subtract and the stamp compare to the queue's write data. The longest path now starts at a register and runs through one of the two subtracts. The first release of the unit reached 73.73 MHz with 1,920 LUT4 and 1,293 FF.
 
