@@ -19,10 +19,22 @@ module tb_capture;
   logic running, lost, above_mark;
   logic pkt_valid, pkt_ready;
   logic [31:0] pkt_data;
+  logic [5:0] pkt_sent = '0;
 
   always #5 clk = !clk;
 
   yav1_capture dut (.*);
+
+  // ------------------------------------------------------------------
+  // Bridge: words wait in its FIFO and output path until the chip takes
+  // them, and a link loss drops what is still there
+  // ------------------------------------------------------------------
+
+  localparam int FLIGHT_WORDS = 20;
+
+  logic [31:0] in_flight [$];
+  int          words_sent = 0;
+  logic [5:0]  sent_delay [2] = '{6'd0, 6'd0};
 
   // ------------------------------------------------------------------
   // Freeze and host pace
@@ -32,6 +44,8 @@ module tb_capture;
   bit  freeze_on_mark = 1'b1;
   int  host_pct = 100;       // chance that the host takes a word
   bit  host_stopped = 1'b0;
+  bit  bridge_hold = 1'b0;   // words stay in the bridge model
+  int  bridge_budget = -1;   // words that may still leave it, -1 for any
   int  frozen_total = 0;
   int  peak_fill = 0;
 
@@ -52,7 +66,7 @@ module tb_capture;
       freeze_left = 0;
     else
       frozen_total++;
-    pkt_ready = link_up && !host_stopped && $urandom_range(99) < host_pct;
+    pkt_ready = link_up && !host_stopped && in_flight.size() < FLIGHT_WORDS && $urandom_range(99) < host_pct;
   end
 
   always @(posedge clk)
@@ -267,29 +281,49 @@ module tb_capture;
     endcase
   endfunction
 
-  always @(posedge clk)
-    if (pkt_valid && pkt_ready) begin
-      if (header_left == 0) begin
-        if (pkt_data[31:28] != 4'd6 || pkt_data[25:16] != '0 || pkt_data[15:0] == 0 || pkt_data[15:0] > 256) begin
-          bad++;
-          $display("capture: FAIL bad CAPTURE header %08x", pkt_data);
-        end
-        header_left = int'(pkt_data[15:0]);
-        header_stream = int'(pkt_data[27:26]);
-        packets++;
-      end else begin
-        if (pkt_data[31:18] != '0) begin
-          bad++;
-          $display("capture: FAIL payload word %08x has bits above 17", pkt_data);
-        end
-        decode_entry(header_stream, pkt_data[17:0]);
-        header_left--;
-      end
+  always @(posedge clk) begin
+    logic [31:0] word;
+    if (link_up && !bridge_hold && bridge_budget != 0 && in_flight.size() > 0) begin
+      word = in_flight.pop_front();
+      words_sent++;
+      if (bridge_budget > 0)
+        bridge_budget--;
+      decode_word(word);
     end
+    if (pkt_valid && pkt_ready)
+      in_flight.push_back(pkt_data);
 
-  // A link loss cuts the packet that is on its way.
-  always @(negedge link_up)
+    // the count reaches the capture through a two-stage synchronizer
+    pkt_sent      <= sent_delay[1];
+    sent_delay[1] <= sent_delay[0];
+    sent_delay[0] <= 6'(words_sent);
+  end
+
+  function automatic void decode_word(input logic [31:0] word);
+    if (header_left == 0) begin
+      if (word[31:28] != 4'd6 || word[25:16] != '0 || word[15:0] == 0 || word[15:0] > 256) begin
+        bad++;
+        $display("capture: FAIL bad CAPTURE header %08x", word);
+      end
+      header_left = int'(word[15:0]);
+      header_stream = int'(word[27:26]);
+      packets++;
+    end else begin
+      if (word[31:18] != '0) begin
+        bad++;
+        $display("capture: FAIL payload word %08x has bits above 17", word);
+      end
+      decode_entry(header_stream, word[17:0]);
+      header_left--;
+    end
+  endfunction
+
+  // A link loss cuts the packet that is on its way and drops the words that
+  // the bridge still holds.
+  always @(negedge link_up) begin
     header_left = 0;
+    in_flight.delete();
+  end
 
   // ------------------------------------------------------------------
   // Stimulus
@@ -331,6 +365,26 @@ module tb_capture;
 
   int no_gaps [4] = '{0, 0, 0, 0};
 
+  // Drive bursts with no idle cycle between them, one every four unfrozen
+  // cycles, with an out_ready change of the stream's lane at beat 1 of each
+  // burst when asked.
+  task automatic burst_train(input int s, input int count, input bit error = 0, input bit ready_inside = 0);
+    for (int i = 0; i < count; i++)
+      for (int k = 0; k < 4; k++) begin
+        @(negedge clk);
+        rd_ret_valid[s] = 1'b1;
+        rd_ret_last[s]  = k == 3;
+        rd_ret_error[s] = error;
+        if (ready_inside && k == 1)
+          out_ready[s] = !out_ready[s];
+        do @(posedge clk); while (!core_ce);
+      end
+    @(negedge clk);
+    rd_ret_valid[s] = 1'b0;
+    rd_ret_last[s]  = 1'b0;
+    rd_ret_error[s] = 1'b0;
+  endtask
+
   task automatic start_frame(input int number);
     @(negedge clk);
     frame_number = 8'(number);
@@ -349,11 +403,32 @@ module tb_capture;
     guard = 0;
     cycles(5);
     while ((dut.fill[0] != 0 || dut.fill[1] != 0 || int'(dut.packet) != 0 || dut.g_stream[0].busy
-            || dut.g_stream[1].busy) && guard < 200000) begin
+            || dut.g_stream[1].busy || in_flight.size() != 0) && guard < 200000) begin
       @(posedge clk);
       guard++;
     end
     cycles(20);
+  endtask
+
+  // wait until the capture has handed a number of words that the bridge model holds
+  task automatic wait_handed(input int count);
+    int guard;
+    guard = 0;
+    while ((in_flight.size() < count || dut.fill[0] != 0 || dut.fill[1] != 0 || int'(dut.packet) != 0)
+           && guard < 2000) begin
+      @(posedge clk);
+      guard++;
+    end
+  endtask
+
+  // expect LINK_LOST instead of the END of the streams given
+  task automatic replace_end(input bit [1:0] streams);
+    for (int s = 0; s < 2; s++)
+      if (streams[s]) begin
+        if (expected[s].size() > 0 && expected[s][expected[s].size() - 1] == "end")
+          void'(expected[s].pop_back());
+        expected[s].push_back("link_lost");
+      end
   endtask
 
   int checks = 0, failures = 0;
@@ -606,13 +681,85 @@ module tb_capture;
       if (i % 128 == 100)
         set_ready(0, !out_ready[0]);
     end
-    check($sformatf("513 bursts above the mark fit the queue (peak %0d)", peak_fill), peak_fill <= 1024);
+    check($sformatf("513 bursts above the mark fit the queue, which never fills (peak %0d)", peak_fill), peak_fill < 1024);
     check("no record lost in the lane wait", lost_seen == 0);
     freeze_on_mark = 1'b1;
     host_stopped = 1'b0;
     drain();
     sort_frames();
     compare("records kept through a lane wait");
+
+    // A READY record inside a burst makes the next burst need a stamp, while
+    // the burst after it completes four cycles later.
+    $display("capture: out_ready change inside each of 24 back-to-back bursts");
+    begin
+      int lost_before;
+      lost_before = lost_seen;
+      burst_train(1, 24, 0, 1);
+      drain();
+      sort_frames();
+      compare("24 back-to-back bursts, each with an out_ready change");
+      check("no burst lost behind READY records", lost_seen == lost_before);
+    end
+
+    // A flush inside a burst with a gap, then retired bursts with the error
+    // flag back to back.
+    $display("capture: flush inside a burst, then retired bursts");
+    begin
+      int lost_before;
+      int gaps_flush [4] = '{0, 0, 5, 0};
+      lost_before = lost_seen;
+      fork
+        begin
+          burst(1, gaps_flush, 1, 2);
+          burst_train(1, 12, 1);
+        end
+        begin
+          run(3);
+          @(negedge clk);
+          chan_flush[1] = 1'b1;
+          set_ready(1, !out_ready[1]);
+          run(4);
+          @(negedge clk);
+          chan_flush[1] = 1'b0;
+        end
+      join
+      drain();
+      sort_frames();
+      compare("flush, a burst with a gap and 12 retired bursts");
+      check("no burst lost around the flush", lost_seen == lost_before);
+    end
+
+    // The most that can wait ahead of a burst: a stamped burst with gap
+    // followers, an event, and four READY records of which the first needs a
+    // stamp. Then 20 bursts follow back to back.
+    $display("capture: the most entries ahead of a burst");
+    begin
+      int lost_before;
+      int gaps_long [4] = '{0, 0, 8, 0};
+      lost_before = lost_seen;
+      fork
+        begin
+          burst(0, gaps_long);
+          burst(0, gaps_long);
+          burst_train(0, 20);
+        end
+        begin
+          run(11);
+          for (int i = 0; i < 4; i++)
+            set_ready(0, !out_ready[0]);
+          @(negedge clk);
+          chan_flush[0] = 1'b1;
+          run(2);
+          @(negedge clk);
+          chan_flush[0] = 1'b0;
+        end
+      join
+      drain();
+      sort_frames();
+      compare("an event, four READY records and 22 bursts");
+      check("no burst lost in the worst case ahead of a burst", lost_seen == lost_before);
+    end
 
     // disarm
     $display("capture: disarm");
@@ -622,6 +769,96 @@ module tb_capture;
     sort_frames();
     compare("END in both streams after the disarm");
     check("STATUS running clear after END", !running);
+
+    // a link loss after both END entries reached the chip adds nothing
+    $display("capture: link loss after the END entries were sent");
+    @(negedge clk);
+    link_up = 1'b0;
+    cycles(50);
+    @(negedge clk);
+    link_up = 1'b1;
+    drain();
+    compare("no closing entry after a link loss with the capture closed");
+    check("STATUS running clear after a link loss with the capture closed", !running);
+
+    // END entries that wait in the bridge when the link drops are replaced
+    $display("capture: link loss with both END entries in the bridge");
+    @(negedge clk);
+    arm = 1'b1;
+    cycles(3);
+    start_frame(11);
+    burst(0, no_gaps);
+    burst(1, gaps_b);
+    drain();
+    bridge_hold = 1'b1;
+    @(negedge clk);
+    arm = 1'b0;
+    wait_handed(4);
+    check("STATUS running while the END entries wait in the bridge", running);
+    @(negedge clk);
+    replace_end(2'b11);
+    link_up = 1'b0;
+    cycles(50);
+    @(negedge clk);
+    link_up = 1'b1;
+    bridge_hold = 1'b0;
+    cycles(40);
+    check("LINK_LOST sent within 40 cycles of the link's return",
+          decoded[0].size() > 0 && decoded[0][decoded[0].size() - 1] == "link_lost"
+          && decoded[1].size() > 0 && decoded[1][decoded[1].size() - 1] == "link_lost");
+    drain();
+    compare("LINK_LOST in place of END entries held in the bridge");
+    check("STATUS running clear after LINK_LOST is sent", !running);
+
+    // one END entry reached the chip and the other did not
+    $display("capture: link loss with one END entry sent");
+    @(negedge clk);
+    arm = 1'b1;
+    cycles(3);
+    start_frame(12);
+    burst(0, no_gaps);
+    burst(1, no_gaps);
+    drain();
+    bridge_budget = 2;
+    @(negedge clk);
+    arm = 1'b0;
+    wait_handed(4);
+    cycles(10);
+    begin
+      bit [1:0] unsent;
+      for (int s = 0; s < 2; s++)
+        unsent[s] = decoded[s].size() == 0 || decoded[s][decoded[s].size() - 1] != "end";
+      check("exactly one END entry reached the chip", unsent == 2'b01 || unsent == 2'b10);
+      @(negedge clk);
+      replace_end(unsent);
+      link_up = 1'b0;
+    end
+    cycles(50);
+    @(negedge clk);
+    link_up = 1'b1;
+    bridge_budget = -1;
+    drain();
+    compare("END in one stream and LINK_LOST in the other");
+
+    // END entries still in the capture's queue are dropped as well
+    $display("capture: link loss with both END entries queued");
+    @(negedge clk);
+    arm = 1'b1;
+    cycles(3);
+    start_frame(13);
+    burst(0, no_gaps);
+    drain();
+    @(negedge clk);
+    arm = 1'b0;
+    cycles(20);
+    @(negedge clk);
+    replace_end(2'b11);
+    link_up = 1'b0;
+    cycles(50);
+    @(negedge clk);
+    link_up = 1'b1;
+    drain();
+    compare("LINK_LOST in place of END entries in the queue");
 
     // link loss ends a capture, and what was queued is dropped
     $display("capture: link loss");
@@ -640,15 +877,14 @@ module tb_capture;
         void'(expected[s].pop_back());
       expected[s].push_back("link_lost");
     end
-    cycles(5);
-    check("STATUS running clear after LINK_LOST is queued", !running);
-    cycles(50);
+    cycles(55);
     @(negedge clk);
     link_up = 1'b1;
     host_stopped = 1'b0;
     cycles(5);
     drain();
     compare("LINK_LOST alone after a link loss");
+    check("STATUS running clear after LINK_LOST is queued and sent", !running);
 
     // without the freeze a stopped host overflows the queue
     $display("capture: host stopped without the freeze");
