@@ -30,21 +30,24 @@ check-crossings: $(BUILD)/synth/yav1.json
 	  fi; \
 	done; \
 	if [ $$routed -eq 1 ]; then \
-	  scripts/crossings/routed_crossings.py --route $(CROSS_ROUTE)/route.json --sdf $(CROSS_ROUTE)/yav1.sdf || status=1; \
+	  scripts/crossings/routed_crossings.py --route $(CROSS_ROUTE)/route.json --sdf $(CROSS_ROUTE)/yav1.sdf \
+	    --trellis-db $(TRELLIS_DB) || status=1; \
 	fi; \
 	if [ $$status -eq 0 ]; then echo "check-crossings: PASS"; else echo "check-crossings: FAIL"; fi; \
 	exit $$status
 
 # The check must catch a planted unsynchronized register, a planted pointer
-# bound, a synchronizer whose stages leave too little settling time, and
-# routed figures that are missing.
+# bound, a synchronizer whose stages leave too little settling time, a stored
+# or held word that settles after its pointer or toggle is used, and routed
+# figures that are missing.
 CASE_BUILD := $(REL_BUILD)/crossing-case
-CASE_RTL   := rtl/common/yav1_reset_sync.sv rtl/common/yav1_sync2.sv rtl/common/yav1_async_fifo.sv \
+CASE_RTL   := rtl/common/yav1_reset_sync.sv rtl/common/yav1_sync2.sv rtl/common/yav1_async_fifo.sv rtl/common/yav1_handshake.sv \
               tests/cases/crossings/crossing_case.sv
-CASE_CLOCK := --top crossing_case --clock pin:osc_25m=osc
+CASE_CLOCK := --top crossing_case --clock pin:osc_25m=osc --exceptions tests/cases/crossings/exceptions.txt
 
 $(CASE_BUILD)/inputs.sha: FORCE
-	@scripts/stamp.sh $@ $(CASE_RTL) tests/cases/crossings/crossing_case.lpf flow/crossings_route.py mk/release.mk
+	@scripts/stamp.sh $@ $(CASE_RTL) tests/cases/crossings/crossing_case.lpf tests/cases/crossings/exceptions.txt \
+	  flow/crossings_route.py mk/release.mk
 
 $(CASE_BUILD)/case%.json: $(CASE_BUILD)/inputs.sha
 	@echo "check-crossings-planted: synthesizing the test design, PLANT=$*"
@@ -60,7 +63,8 @@ $(CASE_BUILD)/route0.json: $(CASE_BUILD)/case0.json $(CASE_BUILD)/inputs.sha
 	  --log $(CASE_BUILD)/nextpnr.log > $(CASE_BUILD)/nextpnr.out 2>&1 \
 	  || { tail -5 $(CASE_BUILD)/nextpnr.out; exit 1; }
 
-CASE_ROUTED = scripts/crossings/routed_crossings.py --route $(CASE_BUILD)/route0.json
+CASE_HELD   := --held 'number_TRELLIS_FF_Q*,number_sync,number_toggle_TRELLIS_FF_Q' --trellis-db $(TRELLIS_DB)
+CASE_ROUTED  = scripts/crossings/routed_crossings.py --route $(CASE_BUILD)/route0.json $(CASE_HELD)
 
 check-crossings-planted: $(CASE_BUILD)/case0.json $(CASE_BUILD)/case1.json $(CASE_BUILD)/route0.json
 	@echo "check-crossings-planted: clean test design"
@@ -74,7 +78,7 @@ check-crossings-planted: $(CASE_BUILD)/case0.json $(CASE_BUILD)/case1.json $(CAS
 	@echo "check-crossings-planted: routed bounds with the real host period"
 	$(CASE_ROUTED) --sdf $(CASE_BUILD)/case0.sdf > $(CASE_BUILD)/routed.log \
 	  || { cat $(CASE_BUILD)/routed.log; echo "check-crossings-planted: FAIL, the clean routed design failed"; exit 1; }
-	@grep -E "least settling|routed PASS" $(CASE_BUILD)/routed.log
+	@grep -E "least settling|word groups|routed PASS" $(CASE_BUILD)/routed.log
 	@echo "check-crossings-planted: routed bounds with a planted 1.2 ns host period"
 	@if $(CASE_ROUTED) --sdf $(CASE_BUILD)/case0.sdf --clock usb_clk=host:1.2 > $(CASE_BUILD)/routed-planted.log; then \
 	  echo "check-crossings-planted: FAIL, the planted bound passed"; exit 1; fi
@@ -87,11 +91,31 @@ check-crossings-planted: $(CASE_BUILD)/case0.json $(CASE_BUILD)/case1.json $(CAS
 	  echo "check-crossings-planted: FAIL, the late stage route passed"; exit 1; fi
 	@grep "level_sync: .* of settling" $(CASE_BUILD)/routed-late.log \
 	  || { cat $(CASE_BUILD)/routed-late.log; echo "check-crossings-planted: FAIL, the late stage route was not reported"; exit 1; }
+	@echo "check-crossings-planted: routed bounds with a 40 ns route from the FIFO storage to its reader"
+	scripts/hold/plant.py late-route $(CASE_BUILD)/case0.sdf $(CASE_BUILD)/late-storage.sdf \
+	  --from-pin 'fifo.mem.0.0$$DPRAM_COMB0/F' --to-cell fifo.mem.0.0_DO_LUT4_C --delay 40
+	@if $(CASE_ROUTED) --sdf $(CASE_BUILD)/late-storage.sdf > $(CASE_BUILD)/routed-late-storage.log; then \
+	  echo "check-crossings-planted: FAIL, the late storage read passed"; exit 1; fi
+	@grep "fifo: fifo word settles at" $(CASE_BUILD)/routed-late-storage.log \
+	  || { cat $(CASE_BUILD)/routed-late-storage.log; echo "check-crossings-planted: FAIL, the late storage read was not reported"; exit 1; }
+	@echo "check-crossings-planted: routed bounds with a 30 ns route from the held number to its copy"
+	scripts/hold/plant.py late-route $(CASE_BUILD)/case0.sdf $(CASE_BUILD)/late-held.sdf \
+	  --from-pin number_TRELLIS_FF_Q/Q --to-cell number_copy_TRELLIS_FF_Q_1 --delay 30
+	@if $(CASE_ROUTED) --sdf $(CASE_BUILD)/late-held.sdf > $(CASE_BUILD)/routed-late-held.log; then \
+	  echo "check-crossings-planted: FAIL, the late held number passed"; exit 1; fi
+	@grep "number: held word settles at" $(CASE_BUILD)/routed-late-held.log \
+	  || { cat $(CASE_BUILD)/routed-late-held.log; echo "check-crossings-planted: FAIL, the late held number was not reported"; exit 1; }
+	@echo "check-crossings-planted: routed bounds with the FIFO storage renamed out of the SDF"
+	sed 's/fifo\.mem\./fifo.store./g' $(CASE_BUILD)/case0.sdf > $(CASE_BUILD)/no-storage.sdf
+	@if $(CASE_ROUTED) --sdf $(CASE_BUILD)/no-storage.sdf > $(CASE_BUILD)/routed-no-storage.log; then \
+	  echo "check-crossings-planted: FAIL, a FIFO without its storage passed"; exit 1; fi
+	@grep "fifo: no stored word found" $(CASE_BUILD)/routed-no-storage.log \
+	  || { cat $(CASE_BUILD)/routed-no-storage.log; echo "check-crossings-planted: FAIL, the missing storage was not reported"; exit 1; }
 	@echo "check-crossings-planted: routed figures without the read pointer synchronizer of the FIFO"
 	python3 -c 'import json, sys; records = json.load(open(sys.argv[1])); \
 	  json.dump([r for r in records if not r["instance"].endswith("rptr_sync")], open(sys.argv[2], "w"))' \
 	  $(CASE_BUILD)/route0.json $(CASE_BUILD)/route-no-rptr.json
-	@if scripts/crossings/routed_crossings.py --route $(CASE_BUILD)/route-no-rptr.json --sdf $(CASE_BUILD)/case0.sdf \
+	@if scripts/crossings/routed_crossings.py --route $(CASE_BUILD)/route-no-rptr.json --sdf $(CASE_BUILD)/case0.sdf $(CASE_HELD) \
 	  > $(CASE_BUILD)/routed-no-rptr.log; then echo "check-crossings-planted: FAIL, a FIFO with one pointer passed"; exit 1; fi
 	@grep "fifo.wptr_sync: the FIFO's other pointer synchronizer" $(CASE_BUILD)/routed-no-rptr.log \
 	  || { cat $(CASE_BUILD)/routed-no-rptr.log; echo "check-crossings-planted: FAIL, the missing pointer was not reported"; exit 1; }
@@ -99,7 +123,7 @@ check-crossings-planted: $(CASE_BUILD)/case0.json $(CASE_BUILD)/case1.json $(CAS
 	python3 -c 'import json, sys; records = json.load(open(sys.argv[1])); \
 	  [r.update(source_type="TRELLIS_COMB") for r in records if r["instance"] == "level_sync"]; \
 	  json.dump(records, open(sys.argv[2], "w"))' $(CASE_BUILD)/route0.json $(CASE_BUILD)/route-logic.json
-	@if scripts/crossings/routed_crossings.py --route $(CASE_BUILD)/route-logic.json --sdf $(CASE_BUILD)/case0.sdf \
+	@if scripts/crossings/routed_crossings.py --route $(CASE_BUILD)/route-logic.json --sdf $(CASE_BUILD)/case0.sdf $(CASE_HELD) \
 	  > $(CASE_BUILD)/routed-logic.log; then echo "check-crossings-planted: FAIL, logic before a first stage passed"; exit 1; fi
 	@grep "level_sync: .* reaches the first stage through logic" $(CASE_BUILD)/routed-logic.log \
 	  || { cat $(CASE_BUILD)/routed-logic.log; echo "check-crossings-planted: FAIL, the logic was not reported"; exit 1; }

@@ -2,6 +2,7 @@
 # Routed bounds of the clock crossings
 
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -20,6 +21,19 @@ DEFAULT_SETTLING = ["core=4.3", "sdram=4.4", "host=4.4", "osc=4.3"]
 
 # The settling times hold for a device MTBF of 1,000 years over this many bits.
 MAX_STAGES = 256
+
+# Words held beside a toggle, outside any FIFO or handshake: launch register
+# glob, announcing synchronizer, glob of the toggle register that feeds it.
+DEFAULT_HELD = ["u_subsystem.u_control.frame_number_TRELLIS_FF_Q*,u_subsystem.u_bridge.u_status_sync,"
+                "u_subsystem.u_control.frame_start_toggle_TRELLIS_FF_Q"]
+
+# FIFOs whose entries are a constant, so synthesis keeps no storage
+DEFAULT_NO_STORAGE = ["*.burst_fifo"]
+
+# The reader takes a word this many destination edges after the first stage
+# takes its pointer or toggle: two where the word is loaded as the second
+# stage shows the change, three where a direct FIFO read waits for r_valid.
+USE_EDGES = {"fifo": 3, "read-ahead fifo": 2, "block RAM fifo": 2, "handshake": 2, "held": 2}
 
 
 def fail(message):
@@ -100,12 +114,238 @@ class Timing:
         values = [check[4][1] for check in self.design.sdf.cells[cell].checks if check[0] == port]
         return max(values) if values else None
 
-    def clock_arrival(self, cell):
-        pin = self.pin(cell, "CLK")
-        if pin not in self.clocks.arrival:
+    def clock_arrival(self, cell, port="CLK"):
+        pin = self.pin(cell, port)
+        if pin is None or pin not in self.design.driver:
             return None
-        _, _, low, high = self.clocks.arrival[pin]
+        try:
+            _, _, low, high = self.clocks.trace(pin)
+        except SdfError:
+            return None
         return low, high
+
+    def clock_net(self, cell, port="CLK"):
+        # the driving pin names the clock network
+        pin = self.pin(cell, port)
+        return self.design.driver[pin][0] if pin in self.design.driver else None
+
+    def clock_to_out_min(self, cell):
+        pin = self.pin(cell, "CLK")
+        arcs = [low for out, low, _ in self.design.arcs_from.get(pin, []) if self.design.pin_names[out][1] == "Q"]
+        return min(arcs) if arcs else None
+
+    def register_inputs(self):
+        # every pin with a setup check, with its clock port and worst setup
+        inputs = {}
+        for cell in self.design.sdf.cells.values():
+            for data, _, clock, _, setup, _ in cell.checks:
+                pin = self.pin(cell.name, data)
+                if pin is not None:
+                    old = inputs.get(pin)
+                    inputs[pin] = (clock, max(setup[1], old[1]) if old else setup[1])
+        return inputs
+
+    def hold(self, pin):
+        cell, port = self.design.pin_names[pin]
+        values = [check[5][1] for check in self.design.sdf.cells[cell].checks if check[0] == port]
+        return max(values) if values else 0.0
+
+    def forward(self, starts, stops):
+        """Latest arrival at every stop pin that the start pins reach through logic."""
+        design = self.design
+
+        def edges(pin):
+            if pin in stops or pin in design.clock_pins:
+                return []
+            return design.fanout.get(pin, []) + design.arcs_from.get(pin, [])
+
+        # gather the pins reached and order them
+        reached, stack = set(starts), list(starts)
+        while stack:
+            for sink, _, _ in edges(stack.pop()):
+                if sink not in reached:
+                    reached.add(sink)
+                    stack.append(sink)
+        pending = dict.fromkeys(reached, 0)
+        for pin in reached:
+            for sink, _, _ in edges(pin):
+                pending[sink] += 1
+        arrival = {pin: value for pin, value in starts.items() if pending[pin] == 0}
+        ready = list(arrival)
+        done = 0
+        while ready:
+            pin = ready.pop()
+            done += 1
+            for sink, _, high in edges(pin):
+                arrival[sink] = max(arrival.get(sink, float("-inf")), arrival[pin] + high)
+                pending[sink] -= 1
+                if pending[sink] == 0:
+                    ready.append(sink)
+        if done != len(reached):
+            raise SdfError(f"the logic after {design.name(next(iter(starts)))} holds a loop")
+        return {pin: value for pin, value in arrival.items() if pin in stops}
+
+
+def read_ram_delay(database, speed):
+    # The SDF gives a LUT RAM no write-clock arc, so take it from the timing database.
+    path = os.path.join(database, "ECP5", "timing", f"speed_{speed}", "cells.json")
+    try:
+        with open(path) as handle:
+            cells = json.load(handle)
+        arcs = [max(entry["rising"][2], entry["falling"][2]) / 1000.0 for entry in cells["SDPRAME"]
+                if entry["type"] == "IOPath" and entry["from_pin"] == "WCK"]
+    except (OSError, ValueError, KeyError) as error:
+        fail(f"cannot read the LUT RAM write delay from {path}: {error}")
+    if not arcs:
+        fail(f"{path} gives no LUT RAM write-clock arc")
+    return max(arcs)
+
+
+def word_groups(timing, groups, args):
+    """Each stored or held word with its launch cells, kind and announcing synchronizer."""
+    cells = timing.design.sdf.cells
+    found, problems = [], []
+
+    def under(prefix):
+        return sorted(name for name in cells if name.startswith(prefix))
+
+    for instance in sorted(groups):
+        match = re.match(r"^(.*)\.(wptr_sync|req_crossing)$", instance)
+        if not match:
+            continue
+        owner, bits = match.group(1), groups[instance]
+        if match.group(2) == "req_crossing":
+            launch = [(name, "Q") for name in under(owner + ".data_hold") if cells[name].type == "TRELLIS_FF"]
+            found.append(dict(name=owner, kind="handshake", launch=launch, bits=bits))
+            continue
+        ram = [(name, "F") for name in under(owner + ".mem.") if cells[name].type == "TRELLIS_COMB"
+               and timing.pin(name, "WCK") is not None]
+        block = [(name, None) for name in under(owner + ".storage.mem") if cells[name].type == "DP16KD"]
+        if block:
+            kind = "block RAM fifo"
+        elif under(owner + ".g_read_ahead."):
+            kind = "read-ahead fifo"
+        else:
+            kind = "fifo"
+        if not ram and not block and any(fnmatch.fnmatchcase(owner, rule) for rule in args.no_storage):
+            print(f"check-crossings: {owner} keeps no storage, its entries are constant")
+            continue
+        found.append(dict(name=owner, kind=kind, launch=ram + block, bits=bits))
+
+    for rule in args.held or DEFAULT_HELD:
+        fields = rule.split(",")
+        if len(fields) != 3:
+            fail(f"bad held word rule {rule}")
+        pattern, instance, toggle = fields
+        launch = [(name, "Q") for name in sorted(cells) if fnmatch.fnmatchcase(name, pattern)
+                  and cells[name].type == "TRELLIS_FF"]
+        bits = [b for b in groups.get(instance, []) if fnmatch.fnmatchcase(b.get("source") or "", toggle)]
+        name = re.sub(r"_TRELLIS_FF_Q.*$", "", launch[0][0]) if launch else pattern
+        if not bits:
+            problems.append(f"{name}: no first stage of {instance} is fed by {toggle}")
+            continue
+        found.append(dict(name=name, kind="held", launch=launch, bits=bits))
+    return found, problems
+
+
+def bound_words(timing, words, clocks, ram_delay):
+    """Slack of every stored or held word against its pointer or toggle."""
+    inputs = timing.register_inputs()
+    rows, problems = [], []
+    for word in words:
+        name, kind, bits = word["name"], word["kind"], word["bits"]
+        if not word["launch"]:
+            problems.append(f"{name}: no {'held' if kind in ('handshake', 'held') else 'stored'} word "
+                            f"found in the SDF, so its data path is not bounded")
+            continue
+
+        # Find the earliest edge at which a first stage can take the change,
+        # from the fastest pointer or toggle bit.
+        earliest, capture_net, source_net, period = None, None, None, None
+        for b in bits:
+            first, source = b["cell"], b.get("source")
+            pin, _ = timing.data_input(first, source)
+            tco = timing.clock_to_out_min(source) if source else None
+            launch_clock, capture_clock = timing.clock_arrival(source or ""), timing.clock_arrival(first)
+            if None in (pin, tco, launch_clock, capture_clock):
+                problems.append(f"{name}: no pointer timing for {first} in the SDF")
+                continue
+            route_low = timing.design.driver[pin][1]
+            edge = launch_clock[0] + tco + route_low - max(timing.hold(pin), 0.0) - capture_clock[1]
+            if earliest is None or edge < earliest:
+                earliest = edge
+            capture_net, source_net = timing.clock_net(first), timing.clock_net(source)
+            period = domain_of(b.get("clock"), clocks)[1]
+        if earliest is None or period is None:
+            problems.append(f"{name}: pointer or toggle timing unknown")
+            continue
+        edges = USE_EDGES[kind]
+
+        # launch every word from its write or hold edge
+        starts, block_reads = {}, []
+        for cell, port in word["launch"]:
+            if port is None:
+                # A block RAM keeps the word inside, so the read port's clock is the end.
+                ports = {p: timing.clock_net(cell, p) for p in ("CLKA", "CLKB")}
+                write = [p for p, net in ports.items() if net == source_net]
+                read = [p for p, net in ports.items() if net == capture_net]
+                arrival = timing.clock_arrival(cell, write[0]) if write else None
+                capture = timing.clock_arrival(cell, read[0]) if read else None
+                if arrival is None or capture is None:
+                    problems.append(f"{name}: {cell} has no port on each clock in the SDF")
+                    continue
+                block_reads.append((cell, arrival[1], capture[0]))
+                continue
+            clock_port = "WCK" if port == "F" else "CLK"
+            arrival = timing.clock_arrival(cell, clock_port)
+            out = timing.pin(cell, port)
+            delay = ram_delay if port == "F" else timing.clock_to_out(cell)
+            if arrival is None or delay is None:
+                problems.append(f"{name}: no launch timing for {cell} in the SDF")
+                continue
+            if timing.clock_net(cell, clock_port) != source_net:
+                problems.append(f"{name}: {cell} is not on the clock of the pointer or toggle")
+                continue
+            if out is not None:
+                starts[out] = arrival[1] + delay
+
+        # follow the words into the reader's registers
+        ends = []
+        try:
+            reached = timing.forward(starts, inputs) if starts else {}
+        except SdfError as error:
+            problems.append(f"{name}: {error}")
+            continue
+        for pin, arrival in reached.items():
+            cell, _ = timing.design.pin_names[pin]
+            clock_port, setup = inputs[pin]
+            net = timing.clock_net(cell, clock_port)
+            if net == source_net:
+                continue
+            if net != capture_net:
+                problems.append(f"{name}: the word reaches {timing.design.name(pin)} on a third clock")
+                continue
+            capture = timing.clock_arrival(cell, clock_port)
+            if capture is None:
+                problems.append(f"{name}: no clock arrival at {cell}")
+                continue
+            ends.append((arrival + setup, earliest + edges * period + capture[0], timing.design.name(pin)))
+        for cell, arrival, capture in block_reads:
+            ends.append((arrival, earliest + edges * period + capture, f"{cell} read port"))
+        if not ends:
+            problems.append(f"{name}: no path from the {kind} word to a register on the reader's clock")
+            continue
+
+        data, bound, end = min(ends, key=lambda e: e[1] - e[0])
+        slack = bound - data
+        source_domain = next((domain_of(b.get("source_clock"), clocks)[0] for b in bits), None)
+        destination = domain_of(bits[0].get("clock"), clocks)[0]
+        rows.append((source_domain or "?", destination or "?", kind, len(word["launch"]), len(ends), edges,
+                     data, bound, slack, name, end))
+        if slack < 0:
+            problems.append(f"{name}: {kind} word settles at {end} {data:.2f} ns after its write edge, "
+                            f"bound {bound:.2f} ns (slack {slack:.2f} ns)")
+    return rows, problems
 
 
 def main():
@@ -115,6 +355,10 @@ def main():
     parser.add_argument("--clock", action="append", default=[], help="NET_PATTERN=DOMAIN:PERIOD_NS, tried first")
     parser.add_argument("--settling", action="append", default=[], help="DOMAIN=NS, tried first")
     parser.add_argument("--margin", type=float, default=2.0)
+    parser.add_argument("--held", action="append", help="LAUNCH_GLOB,SYNCHRONIZER,TOGGLE_GLOB, replaces the default")
+    parser.add_argument("--no-storage", action="append", default=DEFAULT_NO_STORAGE, help="FIFO instance glob")
+    parser.add_argument("--trellis-db", default="/usr/local/share/trellis/database")
+    parser.add_argument("--speed", default="8")
     args = parser.parse_args()
     clocks = parse_clocks(args.clock + DEFAULT_CLOCKS)
     settling = parse_settling(args.settling + DEFAULT_SETTLING)
@@ -239,6 +483,21 @@ def main():
               f"({tightest[0]}), worst stage route {max(r[9] for r in rows):.2f} ns")
     print(f"check-crossings: {sum(r[8] for r in rows)} of {sum(r[3] for r in rows)} stage pairs share a slice, "
           f"which is not required")
+    # bound the words beside the pointers and toggles
+    words, word_problems = word_groups(timing, groups, args)
+    word_rows, bound_problems = bound_words(timing, words, clocks, read_ram_delay(args.trellis_db, args.speed))
+    problems += word_problems + bound_problems
+    print()
+    print(f"{'from':6} {'to':6} {'kind':15} {'cells':>5} {'ends':>5} {'edges':>5} {'data':>6} {'bound':>6} "
+          f"{'slack':>6}  word")
+    for src, dst, kind, cells, ends, edges, data, bound, slack, name, _ in word_rows:
+        print(f"{src:6} {dst:6} {kind:15} {cells:5} {ends:5} {edges:5} {data:6.2f} {bound:6.2f} {slack:6.2f}  {name}")
+    print()
+    if word_rows:
+        tightest = min(word_rows, key=lambda r: r[8])
+        print(f"check-crossings: {len(word_rows)} word groups, least slack {tightest[8]:.2f} ns "
+              f"({tightest[9]} into {tightest[10]})")
+
     for problem in problems:
         print(f"check-crossings: {problem}")
     if problems:

@@ -39,6 +39,42 @@ module crossing_case #(
 
   yav1_sync2 level_sync (.clk(usb_clk), .rst_n(host_rst_n), .d(trigger_osc), .q(trigger_host));
 
+  // pass the count through a handshake
+  logic       word_valid;
+  logic [2:0] word_data, word_copy;
+
+  yav1_handshake #(.WIDTH(3)) word_crossing (
+    .src_clk (osc_25m), .src_rst_n (osc_rst_n), .src_valid (1'b1), .src_ready (), .src_data (count),
+    .dst_clk (usb_clk), .dst_rst_n (host_rst_n), .dst_valid (word_valid), .dst_ready (1'b1), .dst_data (word_data)
+  );
+
+  always_ff @(posedge usb_clk)
+    if (word_valid)
+      word_copy <= word_data;
+
+  // Hold a number beside a toggle, as control holds the frame number, and
+  // copy it on the host side once the toggle has passed number_sync.
+  logic       number_toggle, number_seen, number_last;
+  logic [2:0] number;
+  (* keep *) logic [2:0] number_copy;
+
+  always_ff @(posedge osc_25m or negedge osc_rst_n)
+    if (!osc_rst_n) begin
+      number        <= '0;
+      number_toggle <= 1'b0;
+    end else if (count == 3'd7) begin
+      number        <= number + 1'b1;
+      number_toggle <= ~number_toggle;
+    end
+
+  yav1_sync2 number_sync (.clk(usb_clk), .rst_n(host_rst_n), .d(number_toggle), .q(number_seen));
+
+  always_ff @(posedge usb_clk) begin
+    number_last <= number_seen;
+    if (number_seen != number_last)
+      number_copy <= number;
+  end
+
   // The planted fault samples the osc register straight into host.
   logic direct;
 
@@ -46,6 +82,6 @@ module crossing_case #(
     direct <= PLANT ? trigger_osc : trigger_host;
 
   always_ff @(posedge usb_clk)
-    status_led <= {direct, r_valid ? r_data : 3'd0};
+    status_led <= {direct, (r_valid ? r_data : 3'd0) ^ word_copy ^ number_copy};
 
 endmodule
