@@ -37,7 +37,8 @@ module yav1_host_tx
   logic        remaining_from_lane;
   logic        ending_flag, ending_lane, ending_from_lane;
   logic [1:0]  lane_open;
-  logic [15:0] eof_number;
+  // Keep the name, which the crossing exception for the frame number matches.
+  (* keep *) logic [15:0] eof_number;
   logic        eof_lane;
   logic [2:0]  eof_word;
 
