@@ -186,7 +186,9 @@ SDF, so it leaves two files beside ``yav1.config`` in ``$(BUILD)/pnr/seedn/``:
 
 The check fails when either file is missing or older than the netlist, so
 the figures belong to the image that is released, and no second route is
-made. Set ``CROSS_SEED`` to check another seed's route.
+made. Set ``CROSS_SEED`` to check another seed's route. The word bounds also
+read the LUT RAM delay from the Project Trellis database at ``TRELLIS_DB``,
+and the check fails when it cannot.
 
 Netlist rules
 ~~~~~~~~~~~~~
@@ -208,9 +210,10 @@ clock reaches must be one of these:
   toggle is on the source clock and whose ``req_crossing`` is on the
   destination clock,
 * an entry in ``scripts/crossings/exceptions.txt``, each with its reason.
-  The one entry accepts ``frame_number`` into the bridge, which control holds
-  for the whole frame and the bridge samples only after the start toggle has
-  passed ``u_status_sync``.
+  The one entry accepts ``frame_number`` into ``u_tx.eof_number`` of the
+  bridge, which control holds for the whole frame and the bridge samples only
+  after the start toggle has passed ``u_status_sync``. The register carries a
+  ``keep`` attribute so that its name survives synthesis.
 
 An asynchronous reset that comes from another clock must enter a reset
 synchronizer stage. The check also fails on a register whose clock is
@@ -241,6 +244,99 @@ from the SDF of the same run, the maximum of each, and applies two rules.
 
 The two stages need not share a slice. The report still counts the pairs that
 do, for information.
+
+Words beside a pointer or toggle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The words that cross beside a synchronizer are not synchronized themselves.
+They are safe only if each word has settled at the reader's registers before
+the reader takes it, and the reader takes it a fixed number of destination
+edges after the pointer or toggle that announces it has reached the first
+stage. The check bounds these words:
+
+* the storage of every dual-clock FIFO, read into its reader (for example the
+  read-ahead register of each ``write_fifo``, the read return beats of each
+  ``return_fifo``, the read request address of each ``request_fifo``, and the
+  bridge's register requests, register responses, claim results and capture
+  packets),
+* the ``data_hold`` word of every handshake (the ``LINK_TIMEOUT`` value and
+  each channel's fence entry),
+* the frame number, held by control beside ``frame_start_toggle`` and copied
+  into ``eof_number``.
+
+Take a word that is written, or loaded into its hold register, at a source
+clock edge at time 0. All delays come from the SDF of the route, except the
+write-clock-to-output delay of a LUT RAM, which the SDF leaves out and which
+is read from the Project Trellis timing database (0.717 ns at speed 8). The
+word has settled at a reader register at
+
+::
+
+    D = C_src,max + t_launch,max + d_max + t_su
+
+where ``C_src,max`` is the latest clock arrival at the writing cell,
+``t_launch,max`` its clock-to-output, ``d_max`` the longest routed path
+through the logic to the register input, and ``t_su`` that input's setup
+time. The pointer or toggle bit leaves its own register at the same edge, so
+the earliest edge at which a first stage can take it is
+
+::
+
+    P = min over bits (C_src,min + t_co,min + r_min - t_hold) - C_dst,max
+
+with ``r_min`` the shortest route into the first stage and ``t_hold`` its
+hold time, because a change that arrives within the hold window after an
+edge can still be taken by that edge if the stage resolves to the new value.
+The fastest bit is used, because any bit of a Gray pointer can announce an
+entry. ``C_dst,max`` is the latest clock arrival at that first stage. The
+reader takes the word ``N`` destination periods ``T_dst`` later, and the
+check requires
+
+::
+
+    D <= P + N * T_dst + C_dst,min
+
+where ``C_dst,min`` is the earliest clock arrival at the reader register. The
+periods are those of the clock constraints (core 20 ns, sdram and host
+10 ns). ``N`` depends on how the word is read.
+
+.. list-table:: Destination edges from the first stage to the reader
+   :header-rows: 1
+
+   * - Element
+     - Reader takes the word
+     - N
+   * - ``yav1_async_fifo``, direct read
+     - at the edge after ``r_valid`` rises, which is registered from the second stage
+     - 3
+   * - ``yav1_async_fifo`` with ``READ_AHEAD``
+     - into the ``head`` register at the edge at which ``r_valid`` rises
+     - 2
+   * - ``yav1_deep_fifo``
+     - into the block RAM's read register, enabled from the second stage
+     - 2
+   * - ``yav1_handshake``
+     - at the edge after the second stage, because ``dst_valid`` decodes it
+     - 2
+   * - Frame number
+     - into ``eof_number`` at the edge after the second stage of ``u_status_sync`` changes
+     - 2
+
+A direct FIFO read relies on its reader taking ``r_data`` only at an edge at
+which ``r_valid`` is set, which every reader in the design does. A block RAM
+keeps the word inside, so its row takes the latest clock arrival at the write
+port as ``D`` and the read port as the reader. The block's own time from a
+write to a read of the same word on the other clock is given neither in the
+SDF nor in the timing database, so the slack of that row is the time left for
+it.
+
+The check finds each FIFO by its ``wptr_sync`` and each handshake by its
+``req_crossing`` in the routed figures, and its words by name in the SDF. It
+fails when a FIFO or handshake has no word in the SDF, when the words reach no
+register on the reader's clock, when they reach a register on a third clock,
+and on any negative slack. The ``burst_fifo`` of each channel stores the
+constant 1, so synthesis keeps no storage, and the check lists it without a
+row.
 
 The 2.0 ns pointer margin covers the setup time of the first stage, the
 difference in insertion delay between the two global clock trees, which
@@ -327,26 +423,46 @@ Planted faults
 ~~~~~~~~~~~~~~
 
 Run ``make check-crossings-planted`` to see both scripts fail on bad input.
-It uses the small design in ``tests/cases/crossings`` with a FIFO from the
-oscillator clock to the host clock and one ``yav1_sync2``. The netlist check
-must pass on the clean design and fail on the same design built with
-``PLANT=1``, which samples an oscillator register straight into a host
-register::
+It uses the small design in ``tests/cases/crossings``, which passes a count
+from the oscillator clock to the host clock through a direct-read FIFO
+(``fifo``), a read-ahead FIFO (``ahead_fifo``), a block RAM FIFO
+(``block_fifo``) and a handshake (``word_crossing``). It also holds a number
+beside a toggle, as control holds the frame number, with the one exception
+in ``tests/cases/crossings/exceptions.txt``, and passes a level through one
+``yav1_sync2``. The netlist check must pass on the clean design and fail on
+the same design built with ``PLANT=1``, which samples an oscillator register
+straight into a host register::
 
     check-crossings: unsynchronized: level_sync.d (osc) -> direct (host)
 
 The routed check reads the test design's own route, made with the post-route
 script and ``--sdf`` as the release route is. It must pass on the clean
-design and fail on four planted faults:
+design, with a word row for each of the five kinds, and fail on seven planted
+faults:
 
 * the host period given as 1.2 ns, which breaks the pointer bound::
 
-    check-crossings: fifo.rptr_sync: latest pointer bit at 0.98 ns, bound -0.80 ns
+    check-crossings: fifo.rptr_sync: latest pointer bit at 0.96 ns, bound -0.80 ns
 
 * a copy of the SDF in which the route between the two stages of
   ``level_sync`` takes 7 ns, which leaves too little settling time::
 
     check-crossings: level_sync: level_sync.sync_out_TRELLIS_FF_Q gets 2.61 ns of settling, 4.4 ns required (stage route 7.00 ns, bound 5.21 ns)
+
+* a copy of the SDF in which the route from the FIFO storage into the
+  reader's logic takes 40 ns::
+
+    check-crossings: fifo: fifo word settles at status_led_TRELLIS_FF_Q_3/M 45.08 ns after its write edge, bound 33.24 ns (slack -11.84 ns)
+
+* a copy of the SDF in which the route from the held number to its copy takes
+  30 ns::
+
+    check-crossings: number: held word settles at number_copy_TRELLIS_FF_Q_1/M 33.53 ns after its write edge, bound 23.28 ns (slack -10.26 ns)
+
+* a copy of the SDF with the FIFO storage renamed, so that the FIFO has no
+  word to bound::
+
+    check-crossings: fifo: no stored word found in the SDF, so its data path is not bounded
 
 * routed figures with the read pointer synchronizer of the FIFO removed,
   because both pointers of every FIFO must be bounded::
@@ -428,9 +544,11 @@ Known issues
   network no delay. The difference between the clock trees of two unrelated
   clocks is left to the 2.0 ns pointer margin.
 * The routed check has not yet been run on a netlist with the capture FIFO.
-* The data words of the FIFOs are not bounded in the routed design. They are
-  safe while each entry settles within the two destination cycles that its
-  write pointer needs to pass the synchronizer, which nextpnr does not check.
+* The block RAM storage of the output FIFOs is bounded only to the clock
+  pins of the block, because its write-to-read time on two clocks is not
+  published.
+* The LUT RAM write-clock-to-output delay comes from the timing database and
+  not from nextpnr, which does not time that arc at all.
 * The check follows the netlist only. A crossing that the RTL makes through a
   port left unconnected does not appear at all, which is why the list of
   required crossings is kept. An earlier tree with the bridge's ``ctrl_clk``

@@ -42,7 +42,7 @@ check-crossings: $(BUILD)/synth/yav1.json
 # figures that are missing.
 CASE_BUILD := $(REL_BUILD)/crossing-case
 CASE_RTL   := rtl/common/yav1_reset_sync.sv rtl/common/yav1_sync2.sv rtl/common/yav1_async_fifo.sv rtl/common/yav1_handshake.sv \
-              tests/cases/crossings/crossing_case.sv
+              rtl/common/yav1_deep_fifo.sv rtl/wrap/fpga/yav1_ram_dual_clock.sv tests/cases/crossings/crossing_case.sv
 CASE_CLOCK := --top crossing_case --clock pin:osc_25m=osc --exceptions tests/cases/crossings/exceptions.txt
 
 $(CASE_BUILD)/inputs.sha: FORCE
@@ -106,7 +106,7 @@ check-crossings-planted: $(CASE_BUILD)/case0.json $(CASE_BUILD)/case1.json $(CAS
 	@grep "number: held word settles at" $(CASE_BUILD)/routed-late-held.log \
 	  || { cat $(CASE_BUILD)/routed-late-held.log; echo "check-crossings-planted: FAIL, the late held number was not reported"; exit 1; }
 	@echo "check-crossings-planted: routed bounds with the FIFO storage renamed out of the SDF"
-	sed 's/fifo\.mem\./fifo.store./g' $(CASE_BUILD)/case0.sdf > $(CASE_BUILD)/no-storage.sdf
+	sed -E 's/([ (])fifo\.mem\./\1fifo.store./g' $(CASE_BUILD)/case0.sdf > $(CASE_BUILD)/no-storage.sdf
 	@if $(CASE_ROUTED) --sdf $(CASE_BUILD)/no-storage.sdf > $(CASE_BUILD)/routed-no-storage.log; then \
 	  echo "check-crossings-planted: FAIL, a FIFO without its storage passed"; exit 1; fi
 	@grep "fifo: no stored word found" $(CASE_BUILD)/routed-no-storage.log \

@@ -31,6 +31,21 @@ module crossing_case #(
     .rclk (usb_clk), .rrst_n (host_rst_n), .r_valid, .r_ready (1'b1), .r_data
   );
 
+  // the same count through a read-ahead FIFO and a block RAM FIFO
+  logic       ahead_valid, block_valid;
+  logic [2:0] ahead_data, block_data;
+
+  yav1_async_fifo #(.WIDTH(3), .DEPTH_LOG2(2), .READ_AHEAD(1'b1)) ahead_fifo (
+    .wclk (osc_25m), .wrst_n (osc_rst_n), .w_valid (1'b1), .w_ready (), .w_data (count), .wr_count (),
+    .rclk (usb_clk), .rrst_n (host_rst_n), .r_valid (ahead_valid), .r_ready (1'b1), .r_data (ahead_data)
+  );
+
+  yav1_deep_fifo #(.WIDTH(3), .DEPTH_LOG2(9)) block_fifo (
+    .wclk (osc_25m), .wrst_n (osc_rst_n), .w_valid (1'b1), .w_ready (), .w_data (count), .wr_count (),
+    .rclk (usb_clk), .rrst_n (host_rst_n), .r_valid (block_valid), .r_ready (1'b1), .r_data (block_data),
+    .rd_count ()
+  );
+
   // a level through a synchronizer
   logic trigger_osc, trigger_host;
 
@@ -82,6 +97,7 @@ module crossing_case #(
     direct <= PLANT ? trigger_osc : trigger_host;
 
   always_ff @(posedge usb_clk)
-    status_led <= {direct, (r_valid ? r_data : 3'd0) ^ word_copy ^ number_copy};
+    status_led <= {direct, (r_valid ? r_data : 3'd0) ^ (ahead_valid ? ahead_data : 3'd0)
+                           ^ (block_valid ? block_data : 3'd0) ^ word_copy ^ number_copy};
 
 endmodule
