@@ -263,6 +263,8 @@ def bound_words(timing, words, clocks, ram_delay):
         # from the fastest pointer or toggle bit.
         earliest, capture_net, source_net, period = None, None, None, None
         for b in bits:
+            if is_constant(b):
+                continue
             first, source = b["cell"], b.get("source")
             pin, _ = timing.data_input(first, source)
             tco = timing.clock_to_out_min(source) if source else None
@@ -483,6 +485,7 @@ def main():
               f"({tightest[0]}), worst stage route {max(r[9] for r in rows):.2f} ns")
     print(f"check-crossings: {sum(r[8] for r in rows)} of {sum(r[3] for r in rows)} stage pairs share a slice, "
           f"which is not required")
+
     # bound the words beside the pointers and toggles
     words, word_problems = word_groups(timing, groups, args)
     word_rows, bound_problems = bound_words(timing, words, clocks, read_ram_delay(args.trellis_db, args.speed))
