@@ -226,7 +226,9 @@ Routed rules
 ``flow/crossings_route.py`` runs inside nextpnr after routing. For every
 first stage it records its placement, the register that drives it and the
 second stage. ``scripts/crossings/routed_crossings.py`` then takes every delay
-from the SDF of the same run, the maximum of each, and applies two rules.
+from the SDF of the same run, the maximum of each, and applies two rules to
+the synchronizers. A third rule, for the words that cross beside them, is
+described after these.
 
 * Every bit of a Gray pointer must reach its first stage within one source
   period less 2.0 ns, counted from the source clock edge as the register
@@ -244,6 +246,12 @@ from the SDF of the same run, the maximum of each, and applies two rules.
 
 The two stages need not share a slice. The report still counts the pairs that
 do, for information.
+
+The 2.0 ns pointer margin covers the setup time of the first stage, the
+difference in insertion delay between the two global clock trees, which
+nextpnr does not report for unrelated clocks, and the error of the routed
+delay estimate. The SDF gives 0.395 ns of clock-to-out for a slice register
+at speed 8, and a setup time of zero for its data inputs.
 
 Words beside a pointer or toggle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -336,13 +344,8 @@ fails when a FIFO or handshake has no word in the SDF, when the words reach no
 register on the reader's clock, when they reach a register on a third clock,
 and on any negative slack. The ``burst_fifo`` of each channel stores the
 constant 1, so synthesis keeps no storage, and the check lists it without a
-row.
-
-The 2.0 ns pointer margin covers the setup time of the first stage, the
-difference in insertion delay between the two global clock trees, which
-nextpnr does not report for unrelated clocks, and the error of the routed
-delay estimate. The SDF gives 0.395 ns of clock-to-out for a slice register
-at speed 8, and a setup time of zero for its data inputs.
+row. The frame number belongs to no crossing element, so the script names its
+registers and the toggle bit of ``u_status_sync`` that announces it.
 
 Settling time
 ~~~~~~~~~~~~~
