@@ -536,6 +536,45 @@ Only 10 of the 158 stage pairs share a slice, which the old rule required
 and which is no longer needed. The longest stage route at a 100 MHz
 destination is 1.31 ns, against a limit of 5.21 ns.
 
+Word bounds
+~~~~~~~~~~~
+
+The word figures come from ``scripts/crossings/routed_crossings.py`` on a
+trial route of commit f39db1e, seed 4, the first of seeds 1 to 4 to finish,
+with that route's own ``route.json`` and SDF. The same run passes the
+synchronizer rules on all 203 first stages, with the capture FIFO in the
+netlist (latest pointer bit 1.56 ns against 8 ns, least settling time 7.98 ns
+against 4.4 ns). Every word group is inside its bound, and seed 1 gives the
+same picture (least slack 18.37 ns, on the same FIFO). The rows for channel
+B, the second output lane and the second fence crossing are within 1.1 ns of
+those shown.
+
+=========  ======  ===  =========  =========  =========  ==========================================
+From       To      N    Data (ns)  Bound      Slack      Word
+=========  ======  ===  =========  =========  =========  ==========================================
+host       sdram   2    2.33       20.78      18.45      ``u_sdram_a.write_fifo`` (read-ahead)
+core       host    2    1.55       20.87      19.32      ``u_bridge.u_timeout_crossing``
+core       host    2    1.95       21.09      19.15      frame number into ``eof_number``
+core       host    2    0.15       20.70      20.55      ``u_bridge.g_lane[0].u_out_fifo`` (block RAM)
+core       host    3    6.08       30.61      24.53      ``u_bridge.u_pkt_fifo``
+core       host    3    4.78       30.69      25.91      ``u_bridge.u_capture_fifo``
+core       host    3    3.46       30.69      27.23      ``u_bridge.u_claim_fifo``
+core       sdram   3    0.98       30.55      29.57      ``u_sdram_a.request_fifo``
+sdram      core    2    1.74       41.29      39.56      ``u_sdram_a.fence_crossing``
+host       core    3    11.87      60.66      48.79      ``u_bridge.u_req_fifo``
+sdram      core    3    0.98       60.69      59.70      ``u_sdram_a.return_fifo``
+=========  ======  ===  =========  =========  =========  ==========================================
+
+A copy of that SDF with one route from the ``return_fifo`` storage of channel
+A into ``rd_ret_data`` set to 61 ns fails::
+
+    check-crossings: u_subsystem.u_sdram_a.return_fifo: fifo word settles at u_subsystem.u_sdram_a.rd_ret_data_TRELLIS_FF_Q_9/DI 61.87 ns after its write edge, bound 60.69 ns (slack -1.18 ns)
+
+The netlist of f39db1e lacks the ``keep`` attribute on ``eof_number``, so its
+structural check with the narrowed exception reports the 16 frame number bits
+as unsynchronized. The netlist with the attribute passes the structural
+check, and it has not yet been routed.
+
 Known issues
 ------------
 
@@ -546,7 +585,6 @@ Known issues
 * The routed delays are those of nextpnr's model, which gives the global clock
   network no delay. The difference between the clock trees of two unrelated
   clocks is left to the 2.0 ns pointer margin.
-* The routed check has not yet been run on a netlist with the capture FIFO.
 * The block RAM storage of the output FIFOs is bounded only to the clock
   pins of the block, because its write-to-read time on two clocks is not
   published.
