@@ -440,7 +440,7 @@ straight into a host register::
 
 The routed check reads the test design's own route, made with the post-route
 script and ``--sdf`` as the release route is. It must pass on the clean
-design, with a word row for each of the five kinds, and fail on seven planted
+design, with a word row for each of the five kinds, and fail on nine planted
 faults:
 
 * the host period given as 1.2 ns, which breaks the pointer bound::
@@ -472,7 +472,12 @@ faults:
 
     check-crossings: fifo.wptr_sync: the FIFO's other pointer synchronizer fifo.rptr_sync is missing
 
-* an SDF that does not exist.
+* routed figures in which the source of ``level_sync`` is a LUT::
+
+    check-crossings: level_sync: trigger_osc reaches the first stage through logic
+
+* an SDF that does not exist,
+* a timing database that does not exist.
 
 The copy is made by ``scripts/hold/plant.py``, which the hold check uses for
 its own planted faults.

@@ -131,6 +131,10 @@ check-crossings-planted: $(CASE_BUILD)/case0.json $(CASE_BUILD)/case1.json $(CAS
 	@if $(CASE_ROUTED) --sdf $(CASE_BUILD)/missing.sdf > $(CASE_BUILD)/routed-missing.log; then \
 	  echo "check-crossings-planted: FAIL, the check passed without an SDF"; exit 1; fi
 	@grep "cannot read" $(CASE_BUILD)/routed-missing.log
+	@echo "check-crossings-planted: routed check without the timing database"
+	@if $(CASE_ROUTED) --sdf $(CASE_BUILD)/case0.sdf --trellis-db $(CASE_BUILD)/missing-db > $(CASE_BUILD)/routed-no-db.log; then \
+	  echo "check-crossings-planted: FAIL, the check passed without the timing database"; exit 1; fi
+	@grep "cannot read the LUT RAM write delay" $(CASE_BUILD)/routed-no-db.log
 	@echo "check-crossings-planted: PASS, every planted fault was caught"
 
 # Four-state run of the ASIC build
