@@ -184,9 +184,10 @@ SDF, so it leaves two files beside ``yav1.config`` in ``$(BUILD)/pnr/seedn/``:
 * ``route.json``, the synchronizer stages found by the post-route script,
 * ``yav1.sdf``, the routed delays with their minimum and maximum.
 
-The check fails when either file is missing or older than the netlist, so
-the figures belong to the image that is released, and no second route is
-made. Set ``CROSS_SEED`` to check another seed's route. The word bounds also
+The check fails when either file is missing or older than the netlist, or
+when the route's ``inputs.sha`` is not the stamp of the present netlist,
+constraints and post-route script, so the figures belong to the image that is
+released, and no second route is made. Set ``CROSS_SEED`` to check another seed's route. The word bounds also
 read the LUT RAM delay from the Project Trellis database at ``TRELLIS_DB``,
 and the check fails when it cannot.
 

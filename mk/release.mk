@@ -29,6 +29,11 @@ check-crossings: $(BUILD)/synth/yav1.json
 	    echo "check-crossings: FAIL, $(CROSS_ROUTE)/$$file is older than the netlist"; routed=0; status=1; \
 	  fi; \
 	done; \
+	stamp=$$(cat $(BUILD)/synth/yav1.json $(LPF) flow/crossings_route.py | sha256sum | cut -d' ' -f1); \
+	if [ "$$(cat $(CROSS_ROUTE)/inputs.sha 2>/dev/null)" != "$$stamp" ]; then \
+	  echo "check-crossings: FAIL, $(CROSS_ROUTE) was not routed from this netlist, constraints and post-route script"; \
+	  routed=0; status=1; \
+	fi; \
 	if [ $$routed -eq 1 ]; then \
 	  scripts/crossings/routed_crossings.py --route $(CROSS_ROUTE)/route.json --sdf $(CROSS_ROUTE)/yav1.sdf \
 	    --trellis-db $(TRELLIS_DB) || status=1; \
