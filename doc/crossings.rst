@@ -209,9 +209,12 @@ SDF, so it leaves two files beside ``yav1.config`` in ``$(BUILD)/pnr/seedn/``:
 * ``route.json``, the synchronizer stages found by the post-route script,
 * ``yav1.sdf``, the routed delays with their minimum and maximum.
 
-The check fails when either file is missing or older than the netlist, so
-the figures belong to the image that is released, and no second route is
-made. Set ``CROSS_SEED`` to check another seed's route.
+The check fails when either file is missing or older than the netlist, or
+when the route's ``inputs.sha`` is not the stamp of the present netlist,
+constraints and post-route script, so the figures belong to the image that is
+released, and no second route is made. Set ``CROSS_SEED`` to check another seed's route. The word bounds also
+read the LUT RAM delay from the Project Trellis database at ``TRELLIS_DB``,
+and the check fails when it cannot.
 
 Netlist rules
 ~~~~~~~~~~~~~
@@ -233,9 +236,10 @@ clock reaches must be one of these:
   toggle is on the source clock and whose ``req_crossing`` is on the
   destination clock,
 * an entry in ``scripts/crossings/exceptions.txt``, each with its reason.
-  The one entry accepts ``frame_number`` into the bridge, which control holds
-  for the whole frame and the bridge samples only after the start toggle has
-  passed ``u_status_sync``.
+  The one entry accepts ``frame_number`` into ``u_tx.eof_number`` of the
+  bridge, which control holds for the whole frame and the bridge samples only
+  after the start toggle has passed ``u_status_sync``. The register carries a
+  ``keep`` attribute so that its name survives synthesis.
 
 An asynchronous reset that comes from another clock must enter a reset
 synchronizer stage. The check also fails on a register whose clock is
@@ -300,7 +304,9 @@ Routed rules
 ``flow/crossings_route.py`` runs inside nextpnr after routing. For every
 first stage it records its placement, the register that drives it and the
 second stage. ``scripts/crossings/routed_crossings.py`` then takes every delay
-from the SDF of the same run, the maximum of each, and applies two rules.
+from the SDF of the same run, the maximum of each, and applies two rules to
+the synchronizers. A third rule, for the words that cross beside them, is
+described after these.
 
 * Every bit of a Gray pointer must reach its first stage within one source
   period less 2.0 ns, counted from the source clock edge as the register
@@ -324,6 +330,100 @@ difference in insertion delay between the two global clock trees, which
 nextpnr does not report for unrelated clocks, and the error of the routed
 delay estimate. The SDF gives 0.395 ns of clock-to-out for a slice register
 at speed 8, and a setup time of zero for its data inputs.
+
+Words beside a pointer or toggle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The words that cross beside a synchronizer are not synchronized themselves.
+They are safe only if each word has settled at the reader's registers before
+the reader takes it, and the reader takes it a fixed number of destination
+edges after the pointer or toggle that announces it has reached the first
+stage. The check bounds these words:
+
+* the storage of every dual-clock FIFO, read into its reader (for example the
+  read-ahead register of each ``write_fifo``, the read return beats of each
+  ``return_fifo``, the read request address of each ``request_fifo``, and the
+  bridge's register requests, register responses, claim results and capture
+  packets),
+* the ``data_hold`` word of every handshake (the ``LINK_TIMEOUT`` value and
+  each channel's fence entry),
+* the frame number, held by control beside ``frame_start_toggle`` and copied
+  into ``eof_number``.
+
+Take a word that is written, or loaded into its hold register, at a source
+clock edge at time 0. All delays come from the SDF of the route, except the
+write-clock-to-output delay of a LUT RAM, which the SDF leaves out and which
+is read from the Project Trellis timing database (0.717 ns at speed 8). The
+word has settled at a reader register at
+
+::
+
+    D = C_src,max + t_launch,max + d_max + t_su
+
+where ``C_src,max`` is the latest clock arrival at the writing cell,
+``t_launch,max`` its clock-to-output, ``d_max`` the longest routed path
+through the logic to the register input, and ``t_su`` that input's setup
+time. The pointer or toggle bit leaves its own register at the same edge, so
+the earliest edge at which a first stage can take it is
+
+::
+
+    P = min over bits (C_src,min + t_co,min + r_min - t_hold) - C_dst,max
+
+with ``r_min`` the shortest route into the first stage and ``t_hold`` its
+hold time, because a change that arrives within the hold window after an
+edge can still be taken by that edge if the stage resolves to the new value.
+The fastest bit is used, because any bit of a Gray pointer can announce an
+entry. ``C_dst,max`` is the latest clock arrival at that first stage. The
+reader takes the word ``N`` destination periods ``T_dst`` later, and the
+check requires
+
+::
+
+    D <= P + N * T_dst + C_dst,min
+
+where ``C_dst,min`` is the earliest clock arrival at the reader register. The
+periods are those of the clock constraints (core 20 ns, sdram and host
+10 ns). ``N`` depends on how the word is read.
+
+.. list-table:: Destination edges from the first stage to the reader
+   :header-rows: 1
+
+   * - Element
+     - Reader takes the word
+     - N
+   * - ``yav1_async_fifo``, direct read
+     - at the edge after ``r_valid`` rises, which is registered from the second stage
+     - 3
+   * - ``yav1_async_fifo`` with ``READ_AHEAD``
+     - into the ``head`` register at the edge at which ``r_valid`` rises
+     - 2
+   * - ``yav1_deep_fifo``
+     - into the block RAM's read register, enabled from the second stage
+     - 2
+   * - ``yav1_handshake``
+     - at the edge after the second stage, because ``dst_valid`` decodes it
+     - 2
+   * - Frame number
+     - into ``eof_number`` at the edge after the second stage of ``u_status_sync`` changes
+     - 2
+
+A direct FIFO read relies on its reader taking ``r_data`` only at an edge at
+which ``r_valid`` is set, which every reader in the design does. A block RAM
+keeps the word inside, so its row takes the latest clock arrival at the write
+port as ``D`` and the read port as the reader. The block's own time from a
+write to a read of the same word on the other clock is given neither in the
+SDF nor in the timing database, so the slack of that row is the time left for
+it.
+
+The check finds each FIFO by its ``wptr_sync`` and each handshake by its
+``req_crossing`` in the routed figures, and its words by name in the SDF. It
+fails when a FIFO or handshake has no word in the SDF, when the words reach no
+register on the reader's clock, when they reach a register on a third clock,
+and on any negative slack. The ``burst_fifo`` of each channel stores the
+constant 1, so synthesis keeps no storage, and the check lists it without a
+row. The frame number belongs to no crossing element, so the script names its
+registers and the toggle bit of ``u_status_sync`` that announces it.
 
 Settling time
 ~~~~~~~~~~~~~
@@ -404,33 +504,58 @@ Planted faults
 ~~~~~~~~~~~~~~
 
 Run ``make check-crossings-planted`` to see both scripts fail on bad input.
-It uses the small design in ``tests/cases/crossings`` with a FIFO from the
-oscillator clock to the host clock and one ``yav1_sync2``. The netlist check
-must pass on the clean design and fail on the same design built with
-``PLANT=1``, which samples an oscillator register straight into a host
-register::
+It uses the small design in ``tests/cases/crossings``, which passes a count
+from the oscillator clock to the host clock through a direct-read FIFO
+(``fifo``), a read-ahead FIFO (``ahead_fifo``), a block RAM FIFO
+(``block_fifo``) and a handshake (``word_crossing``). It also holds a number
+beside a toggle, as control holds the frame number, with the one exception
+in ``tests/cases/crossings/exceptions.txt``, and passes a level through one
+``yav1_sync2``. The netlist check must pass on the clean design and fail on
+the same design built with ``PLANT=1``, which samples an oscillator register
+straight into a host register::
 
     check-crossings: unsynchronized: level_sync.d (osc) -> direct (host)
 
 The routed check reads the test design's own route, made with the post-route
 script and ``--sdf`` as the release route is. It must pass on the clean
-design and fail on four planted faults:
+design, with a word row for each of the five kinds, and fail on nine planted
+faults:
 
 * the host period given as 1.2 ns, which breaks the pointer bound::
 
-    check-crossings: fifo.rptr_sync: latest pointer bit at 0.98 ns, bound -0.80 ns
+    check-crossings: fifo.rptr_sync: latest pointer bit at 0.96 ns, bound -0.80 ns
 
 * a copy of the SDF in which the route between the two stages of
   ``level_sync`` takes 7 ns, which leaves too little settling time::
 
     check-crossings: level_sync: level_sync.sync_out_TRELLIS_FF_Q gets 2.61 ns of settling, 4.4 ns required (stage route 7.00 ns, bound 5.21 ns)
 
+* a copy of the SDF in which the route from the FIFO storage into the
+  reader's logic takes 40 ns::
+
+    check-crossings: fifo: fifo word settles at status_led_TRELLIS_FF_Q_3/M 45.08 ns after its write edge, bound 33.24 ns (slack -11.84 ns)
+
+* a copy of the SDF in which the route from the held number to its copy takes
+  30 ns::
+
+    check-crossings: number: held word settles at number_copy_TRELLIS_FF_Q_1/M 33.53 ns after its write edge, bound 23.28 ns (slack -10.26 ns)
+
+* a copy of the SDF with the FIFO storage renamed, so that the FIFO has no
+  word to bound::
+
+    check-crossings: fifo: no stored word found in the SDF, so its data path is not bounded
+
 * routed figures with the read pointer synchronizer of the FIFO removed,
   because both pointers of every FIFO must be bounded::
 
     check-crossings: fifo.wptr_sync: the FIFO's other pointer synchronizer fifo.rptr_sync is missing
 
-* an SDF that does not exist.
+* routed figures in which the source of ``level_sync`` is a LUT::
+
+    check-crossings: level_sync: trigger_osc reaches the first stage through logic
+
+* an SDF that does not exist,
+* a timing database that does not exist.
 
 The copy is made by ``scripts/hold/plant.py``, which the hold check uses for
 its own planted faults.
@@ -494,6 +619,45 @@ Only 10 of the 158 stage pairs share a slice, which the old rule required
 and which is no longer needed. The longest stage route at a 100 MHz
 destination is 1.31 ns, against a limit of 5.21 ns.
 
+Word bounds
+~~~~~~~~~~~
+
+The word figures come from ``scripts/crossings/routed_crossings.py`` on a
+trial route of commit f39db1e, seed 4, the first of seeds 1 to 4 to finish,
+with that route's own ``route.json`` and SDF. The same run passes the
+synchronizer rules on all 203 first stages, with the capture FIFO in the
+netlist (latest pointer bit 1.56 ns against 8 ns, least settling time 7.98 ns
+against 4.4 ns). Every word group is inside its bound, and seed 1 gives the
+same picture (least slack 18.37 ns, on the same FIFO). The rows for channel
+B, the second output lane and the second fence crossing are within 1.1 ns of
+those shown.
+
+=========  ======  ===  =========  =========  =========  ==========================================
+From       To      N    Data (ns)  Bound      Slack      Word
+=========  ======  ===  =========  =========  =========  ==========================================
+host       sdram   2    2.33       20.78      18.45      ``u_sdram_a.write_fifo`` (read-ahead)
+core       host    2    1.55       20.87      19.32      ``u_bridge.u_timeout_crossing``
+core       host    2    1.95       21.09      19.15      frame number into ``eof_number``
+core       host    2    0.15       20.70      20.55      ``u_bridge.g_lane[0].u_out_fifo`` (block RAM)
+core       host    3    6.08       30.61      24.53      ``u_bridge.u_pkt_fifo``
+core       host    3    4.78       30.69      25.91      ``u_bridge.u_capture_fifo``
+core       host    3    3.46       30.69      27.23      ``u_bridge.u_claim_fifo``
+core       sdram   3    0.98       30.55      29.57      ``u_sdram_a.request_fifo``
+sdram      core    2    1.74       41.29      39.56      ``u_sdram_a.fence_crossing``
+host       core    3    11.87      60.66      48.79      ``u_bridge.u_req_fifo``
+sdram      core    3    0.98       60.69      59.70      ``u_sdram_a.return_fifo``
+=========  ======  ===  =========  =========  =========  ==========================================
+
+A copy of that SDF with one route from the ``return_fifo`` storage of channel
+A into ``rd_ret_data`` set to 61 ns fails::
+
+    check-crossings: u_subsystem.u_sdram_a.return_fifo: fifo word settles at u_subsystem.u_sdram_a.rd_ret_data_TRELLIS_FF_Q_9/DI 61.87 ns after its write edge, bound 60.69 ns (slack -1.18 ns)
+
+The netlist of f39db1e lacks the ``keep`` attribute on ``eof_number``, so its
+structural check with the narrowed exception reports the 16 frame number bits
+as unsynchronized. The netlist with the attribute passes the structural
+check, and it has not yet been routed.
+
 Known issues
 ------------
 
@@ -504,10 +668,11 @@ Known issues
 * The routed delays are those of nextpnr's model, which gives the global clock
   network no delay. The difference between the clock trees of two unrelated
   clocks is left to the 2.0 ns pointer margin.
-* The routed check has not yet been run on a netlist with the capture FIFO.
-* The data words of the FIFOs are not bounded in the routed design. They are
-  safe while each entry settles within the two destination cycles that its
-  write pointer needs to pass the synchronizer, which nextpnr does not check.
+* The block RAM storage of the output FIFOs is bounded only to the clock
+  pins of the block, because its write-to-read time on two clocks is not
+  published.
+* The LUT RAM write-clock-to-output delay comes from the timing database and
+  not from nextpnr, which does not time that arc at all.
 * The check follows the netlist only. A crossing that the RTL makes through a
   port left unconnected does not appear at all, which is why the list of
   required crossings is kept. An earlier tree with the bridge's ``ctrl_clk``
