@@ -3,13 +3,12 @@
 RESET_BUILD := $(BUILD)/resets
 RESET_RTL   := rtl/common/yav1_reset_sync.sv rtl/common/yav1_sync2.sv tests/cases/crossings/reset_case.sv
 RESET_CLOCK := --clock pin:osc_25m=osc
-CROSS_RTL   := rtl/common/yav1_reset_sync.sv rtl/common/yav1_reset_handshake.sv rtl/common/yav1_sync2.sv rtl/common/yav1_async_fifo.sv \
-               tests/cases/crossings/crossing_case.sv
+CROSS_RTL    = $(CASE_RTL)
 
 .PHONY: check-resets-planted
 
 $(RESET_BUILD)/inputs.sha: FORCE
-	@scripts/stamp.sh $@ $(RESET_RTL) $(CROSS_RTL) mk/resets.mk
+	@scripts/stamp.sh $@ $(RESET_RTL) $(CROSS_RTL) tests/cases/crossings/exceptions.txt mk/resets.mk
 
 $(RESET_BUILD)/reset%.json: $(RESET_BUILD)/inputs.sha
 	@echo "check-resets-planted: synthesizing the reset test design, PLANT=$*"
@@ -28,7 +27,7 @@ $(RESET_BUILD)/crossing.json: $(RESET_BUILD)/inputs.sha
 check-resets-planted: $(RESET_BUILD)/crossing.json $(RESET_BUILD)/reset0.json $(RESET_BUILD)/reset1.json
 	@echo "check-resets-planted: clean crossing test design"
 	scripts/crossings/netlist_crossings.py --netlist $(RESET_BUILD)/crossing.json --top crossing_case $(RESET_CLOCK) \
-	  > $(RESET_BUILD)/crossing.log \
+	  --exceptions tests/cases/crossings/exceptions.txt > $(RESET_BUILD)/crossing.log \
 	  || { cat $(RESET_BUILD)/crossing.log; echo "check-resets-planted: FAIL, the clean crossing design failed"; exit 1; }
 	@grep "check-crossings: 0 reset crossings" $(RESET_BUILD)/crossing.log
 	@echo "check-resets-planted: clean reset test design"
