@@ -241,7 +241,7 @@ module yav1_control
   always_comb begin
     start_set  = '0;
     start_slot = '0;
-    start_ok   = !frame_running && core_reset == CR_IDLE && !abort_pending && !control[0];
+    start_ok   = !frame_running && !abort_pending && !control[0];
     for (int reference = 1; reference <= 7; reference++) begin
       start_slot = slots_staged[4 * reference +: 4];
       if (start_slot > 4'd8)
@@ -517,11 +517,14 @@ module yav1_control
         CR_RELEASE:
           if (!core_in_reset)
             core_reset <= CR_FINISH;
+        // keep a start accepted during the sequence
         CR_FINISH:
           if (!ack_sync || link != L_UP) begin
-            core_reset    <= CR_IDLE;
-            frame_running <= 1'b0;
-            in_use        <= '0;
+            core_reset <= CR_IDLE;
+            if (!start_waiting) begin
+              frame_running <= 1'b0;
+              in_use        <= '0;
+            end
           end
         default:
           core_reset <= CR_IDLE;
@@ -595,9 +598,12 @@ module yav1_control
       if (capture_lost)
         error[6] <= 1'b1;
 
-      // Start a frame, or hold the start until the core has finished its
-      // start-up after a reset, because the block trace cannot record the wait.
-      if ((start_write && start_ok) || start_waiting) begin
+      // Start a frame, or hold the start until the reset sequence has ended
+      // and the core has finished its start-up, because the block trace
+      // cannot record the wait.
+      if (start_write && start_ok)
+        start_waiting <= 1'b1;
+      if (((start_write && start_ok) || start_waiting) && core_reset == CR_IDLE) begin
         start_waiting <= !core_ready;
         if (core_ready)
           frame_start_toggle <= !frame_start_toggle;
