@@ -128,7 +128,7 @@ module yav1_control
   logic [7:0]  quiet_cycles;
   logic [1:0]  toggles_seen;
   logic [4:0]  hold_cycles;
-  logic        abort_pending;
+  logic        abort_pending, reset_pending;
   logic        start_waiting;
   logic        loss_pending;
   logic [1:0]  lane_eof_last, lane_eof_seen;
@@ -423,6 +423,7 @@ module yav1_control
       toggles_seen       <= '0;
       hold_cycles        <= '0;
       abort_pending      <= 1'b0;
+      reset_pending      <= 1'b0;
       start_waiting      <= 1'b0;
       loss_pending       <= 1'b0;
       lane_eof_last      <= '0;
@@ -506,10 +507,11 @@ module yav1_control
         // A start that waits for the core goes out first, so that an
         // accepted frame always ends with end-of-frame packets.
         CR_IDLE:
-          if ((control[0] || abort_pending || loss_pending) && !start_waiting) begin
+          if ((control[0] || reset_pending || abort_pending || loss_pending) && !start_waiting) begin
             core_reset    <= CR_HOLD;
             abort_pending <= 1'b0;
             loss_pending  <= 1'b0;
+            reset_pending <= 1'b0;
           end
         CR_HOLD:
           if (core_in_reset && (ack_sync || link != L_UP) && !control[0])
@@ -529,6 +531,11 @@ module yav1_control
         default:
           core_reset <= CR_IDLE;
       endcase
+
+      // Latch a core reset bit seen while a start waits, because the host can
+      // clear the bit again before the start goes out.
+      if (control[0] && start_waiting)
+        reset_pending <= 1'b1;
 
       // end the frame on both lanes' end-of-frame packets
       lane_eof_last <= lane_eof_toggle;
