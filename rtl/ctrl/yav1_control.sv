@@ -513,21 +513,23 @@ module yav1_control
             loss_pending  <= 1'b0;
             reset_pending <= 1'b0;
           end
+        // End the cut frame once the core is held in reset and the flush has
+        // sent its EOF packets, so that a start right behind the write that
+        // clears the bit is taken. A start accepted during the sequence is kept.
         CR_HOLD:
-          if (core_in_reset && (ack_sync || link != L_UP) && !control[0])
+          if (core_in_reset && (ack_sync || link != L_UP) && !control[0]) begin
             core_reset <= CR_RELEASE;
-        CR_RELEASE:
-          if (!core_in_reset)
-            core_reset <= CR_FINISH;
-        // keep a start accepted during the sequence
-        CR_FINISH:
-          if (!ack_sync || link != L_UP) begin
-            core_reset <= CR_IDLE;
             if (!start_waiting) begin
               frame_running <= 1'b0;
               in_use        <= '0;
             end
           end
+        CR_RELEASE:
+          if (!core_in_reset)
+            core_reset <= CR_FINISH;
+        CR_FINISH:
+          if (!ack_sync || link != L_UP)
+            core_reset <= CR_IDLE;
         default:
           core_reset <= CR_IDLE;
       endcase
@@ -599,7 +601,9 @@ module yav1_control
       if ((is_write && req.addr == ADDR_LINK_TIMEOUT) || link != L_UP)
         timeout_send <= 1'b1;
 
-      if (take && req.op == REQ_ABORT && frame_running)
+      // An ABORT while a core reset already ends the frame is dropped, so
+      // that it cannot abort a start accepted later in the same sequence.
+      if (take && req.op == REQ_ABORT && frame_running && (core_reset == CR_IDLE || start_waiting))
         abort_pending <= 1'b1;
 
       if (capture_lost)
