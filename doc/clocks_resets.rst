@@ -173,7 +173,7 @@ The specification's section "Resets" defines what each reset does when it is the
      - ``CONTROL.core_reset``, ``ABORT`` while a frame runs, link loss
      - Lanes, front end, estimator, tile caches, trace buffer core half, core sides of the channel and output FIFOs
      - Tables, slot states, control registers, SDRAM contents
-     - A cut packet is padded to its stated length, each lane that has not ended the frame sends an aborted ``EOF``, outstanding reads are retired with error. A frame cannot start until the reset sequence has finished
+     - A cut packet is padded to its stated length, each lane that has not ended the frame sends an aborted ``EOF``, outstanding reads are retired with error. A frame start accepted during the reset sequence is held until the sequence has finished and the core is ready
    * - Host
      - Link loss, which the watchdog declares after 64 control cycles (2.56 µs) without a change of the host clock monitor bit
      - Host bridge, host sides of the write queues and of the output and register FIFOs

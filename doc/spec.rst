@@ -116,7 +116,7 @@ The sequencer starts a frame only when every slot that the descriptor references
 
 At the start the sequencer sets ``SLOT_IN_USE`` for the referenced slots and the region and toggles the frame start to the core. Each fetch engine then invalidates its cache when it is idle.
 
-The toggle goes out only while the core reports ``core_ready``. After a core reset the fetch engines sweep their caches for 1,024 or 2,048 cycles, and a frame that started during the sweeps would have its first misses later by the time left, which neither the block trace nor a replay capture records. A start accepted before ``core_ready`` is therefore held, with ``STATUS.frame_running`` and ``SLOT_IN_USE`` already set, and the core reset sequence does not begin while a start is held, so an aborted frame still sends its ``EOF`` packets. Because the core is idle from ``core_ready`` to the toggle, the length of the wait does not change the block trace. The interface document gives what the host sees. The sequencer clears ``SLOT_IN_USE`` when both lanes have sent ``EOF`` or when a core reset has completed. A lane's ``EOF`` follows its last unit, and every read of the lane has returned by then, because each unit waits for its tiles. Reads are not ordered against fences in a channel, so this is what keeps a granted claim from overtaking a read of the same slot.
+The toggle goes out only while the core reports ``core_ready``. After a core reset the fetch engines sweep their caches for 1,024 or 2,048 cycles, and a frame that started during the sweeps would have its first misses later by the time left, which neither the block trace nor a replay capture records. A start accepted before ``core_ready`` is therefore held, with ``STATUS.frame_running`` and ``SLOT_IN_USE`` already set, also when it arrives while a core reset sequence is still ending. The core reset sequence does not begin while a start is held, so an aborted frame still sends its ``EOF`` packets. Because the core is idle from ``core_ready`` to the toggle, the length of the wait does not change the block trace. The interface document gives what the host sees. The sequencer clears ``SLOT_IN_USE`` when both lanes have sent ``EOF``, or when a core reset holds the core in reset and its flush is done. A lane's ``EOF`` follows its last unit, and every read of the lane has returned by then, because each unit waits for its tiles. A channel issues no read from the first cycle of a core reset. Reads are not ordered against fences in a channel, so this is what keeps a granted claim from overtaking a read of the same slot.
 
 AV1 arithmetic
 --------------

@@ -178,7 +178,7 @@ When the synchronized ``chan_in_reset`` of a channel rises, every loading target
 Frame sequencer
 ~~~~~~~~~~~~~~~
 
-A write to ``FRAME_START`` starts a frame only when no frame runs, no core reset is in progress, ``CONTROL.core_reset`` is clear, every slot named for references 1 to 7 is below 9, valid and not loading, and the mode-info region is valid and not loading. Otherwise ``ERROR.start_rejected`` is set. On a start the descriptor outputs are loaded from the staged registers, the referenced targets are marked in use and ``frame_start_toggle`` is inverted. The frame ends when both bits of ``lane_eof_toggle`` have changed, or when a core reset completes.
+A write to ``FRAME_START`` is accepted when ``CONTROL.core_reset`` is clear, no frame runs, no ``ABORT`` is pending, every slot named for references 1 to 7 is below 9, valid and not loading, and the mode-info region is valid and not loading. Otherwise ``ERROR.start_rejected`` is set. None of these conditions waits for the core reset sequence, so a start can be accepted at any of its steps. On acceptance the descriptor outputs are loaded from the staged registers and the referenced targets are marked in use. ``frame_start_toggle`` is inverted in the first control cycle in which no core reset sequence is in progress and ``core_ready`` is high, which is the cycle of acceptance when both already hold. Until then the start is held (``start_waiting``). The frame ends when both bits of ``lane_eof_toggle`` have changed, or at step 2 of a core reset.
 
 A table write (``tbl_we``) is held for exactly one control cycle. A table write while a frame runs is dropped and sets ``ERROR.bad_address``.
 
@@ -188,11 +188,13 @@ Core reset
 ``core_reset_req`` is raised by ``CONTROL.core_reset``, by ``ABORT`` while a frame runs, and by link loss. The sequence is:
 
 1. ``core_reset_req`` and the output flush request are raised.
-2. Once ``core_in_reset`` is seen, the flush is acknowledged (or the link is down) and ``CONTROL.core_reset`` is clear, ``core_reset_req`` is released.
+2. Once ``core_in_reset`` is seen, the flush is acknowledged (or the link is down) and ``CONTROL.core_reset`` is clear, ``core_reset_req`` is released. The running frame ends here and its slots are released, unless its start was accepted during this sequence.
 3. Once ``core_in_reset`` falls, the flush request is dropped.
-4. Once the acknowledge falls (or the link is down), the running frame ends and its slots are released.
+4. Once the acknowledge falls (or the link is down), the sequencer is idle again.
 
-A frame cannot start before step 4 has finished.
+A start accepted at any step is held until step 4 has finished and ``core_ready`` is high. By step 2 the channels have stopped issuing the cut frame's reads, because they stop at the first cycle of the core reset, so the slots can be released there.
+
+No sequence begins while a start is held. A core reset request that arrives during the wait is kept and starts the sequence right after the start toggle, so the frame ends with aborted ``EOF`` packets. ``ABORT`` and link loss are latched (``abort_pending``, ``loss_pending``), and so is ``CONTROL.core_reset`` while a start waits (``reset_pending``), which keeps a bit that the host sets and clears again within the wait. An ``ABORT`` during a sequence that already ends the frame is ignored. A ``CONTROL.core_reset`` that is set and cleared again during steps 3 and 4 while no start is held starts no second sequence, because the core has only begun its start-up and has run nothing since it left reset.
 
 Link loss
 ---------
