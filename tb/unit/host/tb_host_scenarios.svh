@@ -500,6 +500,36 @@
     ready_delay = 1;
     end_scenario("frame start waits for the core");
 
+    begin_scenario("frame start behind the release of a core reset");
+    // cut a running frame and hold the bit until both aborted EOF packets are out
+    toggle_before = frame_start_toggle;
+    frame_start(16'h004c, SLOTS_ALL_2, 1'b0);
+    wait_toggle(toggle_before, ok);
+    check(ok, "first frame starts");
+    reg_write(ADDR_CONTROL, 32'h0000_0011);
+    wait_lane_packets(0, 1, ok);
+    wait_lane_packets(1, 1, ok);
+    check(ok, "aborted end-of-frame packets while the bit is set");
+    expect_eof(0, 1'b1, 16'h004c);
+    expect_eof(1, 1'b1, 16'h004c);
+    expect_reg(ADDR_STATUS, 32'h0000_0002, 32'h0000_0002, "cut frame runs while the bit is set");
+    // release the bit with the next start directly behind the write
+    toggle_before = frame_start_toggle;
+    reg_write(ADDR_CONTROL, 32'h0000_0010);
+    frame_start(16'h004d, SLOTS_ALL_2, 1'b0);
+    expect_reg(ADDR_ERROR, 32'h0000_003f, 32'h0, "start behind the release not rejected");
+    wait_toggle(toggle_before, ok);
+    check(ok && core_ready, "start goes out once the core is ready");
+    lane_packet(0, PKT_EOF, 4, 18);
+    lane_packet(1, PKT_EOF, 4, 19);
+    wait_frame_end(ok);
+    check(ok, "frame ends");
+    wait_lane_packets(0, 1, ok);
+    wait_lane_packets(1, 1, ok);
+    expect_eof(0, 1'b0, 16'h004d);
+    expect_eof(1, 1'b0, 16'h004d);
+    end_scenario("frame start behind the release of a core reset");
+
     begin_scenario("link throughput with both directions busy");
     model.rxf_gap_pct   = 0;
     model.txe_gap_pct   = 0;
