@@ -457,7 +457,7 @@ Frame start after a core reset
 
 After every core reset, whether it comes from ``CONTROL.core_reset``, ``ABORT``, link loss or power-on, the fetch engines clear their tile caches. ``STATUS.core_ready`` (bit 9) reads 0 from the reset until this start-up has ended, and 1 from then until the next core reset. The start-up takes 1,024 unfrozen core cycles after the core reset ends, or 2,048 after an odd number of frame starts since power-on, because the engines then take the start toggle that they find set as one more frame start. The core and the sequencer add a few cycles, and the top-level testbench measures 2,053.
 
-A ``FRAME_START`` that arrives while the bit is 0 is not rejected, and you can send it directly behind the write that clears ``CONTROL.core_reset``. A ``FRAME_START`` that arrives while ``CONTROL.core_reset`` is still set is rejected with ``ERROR.start_rejected``. A frame that ``ABORT`` or a core reset cuts counts as running until the bridge has sent its aborted ``EOF`` packets and ``CONTROL.core_reset`` is clear, so a start sent after both packets have arrived is accepted. If the slot and region checks pass, ``STATUS.frame_running`` and ``SLOT_IN_USE`` are set at once, and the frame starts in the first control cycle in which the core reset has ended and the sequencer sees the bit set. You therefore see the frame's first ``PRED`` packets at most about 41 µs later than after a start with the bit set. ``EOF`` word 2 and the trace stamps count from the frame start, so they do not include the wait. An ``ABORT``, a core reset by ``CONTROL.core_reset`` or a link loss during the wait takes effect only once the frame has started, so the frame still ends with an aborted ``EOF`` packet per lane, except after link loss. This holds for a ``CONTROL.core_reset`` that is set and cleared again within the wait as well.
+A ``FRAME_START`` that arrives while the bit is 0 is not rejected, and you can send it directly behind the write that clears ``CONTROL.core_reset``. A ``FRAME_START`` that arrives while ``CONTROL.core_reset`` is still set is rejected with ``ERROR.start_rejected``. A frame that ``ABORT`` or a core reset cuts counts as running until the bridge has sent its aborted ``EOF`` packets and ``CONTROL.core_reset`` is clear, so a start that you send after both packets have arrived and after the write that clears the bit is accepted. If the slot and region checks pass, ``STATUS.frame_running`` and ``SLOT_IN_USE`` are set at once, and the frame starts in the first control cycle in which the core reset has ended and the sequencer sees the bit set. You therefore see the frame's first ``PRED`` packets at most about 41 µs later than after a start with the bit set. ``EOF`` word 2 and the trace stamps count from the frame start, so they do not include the wait. An ``ABORT``, a core reset by ``CONTROL.core_reset`` or a link loss during the wait takes effect only once the frame has started, so the frame still ends with an aborted ``EOF`` packet per lane, except after link loss. This holds for a ``CONTROL.core_reset`` that is set and cleared again within the wait as well.
 
 Trace events
 ------------
