@@ -128,7 +128,7 @@ module yav1_control
   logic [7:0]  quiet_cycles;
   logic [1:0]  toggles_seen;
   logic [4:0]  hold_cycles;
-  logic        abort_pending;
+  logic        abort_pending, reset_pending;
   logic        start_waiting;
   logic        loss_pending;
   logic [1:0]  lane_eof_last, lane_eof_seen;
@@ -247,7 +247,7 @@ module yav1_control
   always_comb begin
     start_set  = '0;
     start_slot = '0;
-    start_ok   = !frame_running && core_reset == CR_IDLE && !abort_pending && !control[0];
+    start_ok   = !frame_running && !abort_pending && !control[0];
     for (int reference = 1; reference <= 7; reference++) begin
       start_slot = slots_staged[4 * reference +: 4];
       if (start_slot > 4'd8)
@@ -428,6 +428,7 @@ module yav1_control
       toggles_seen       <= '0;
       hold_cycles        <= '0;
       abort_pending      <= 1'b0;
+      reset_pending      <= 1'b0;
       start_waiting      <= 1'b0;
       loss_pending       <= 1'b0;
       lane_eof_last      <= '0;
@@ -511,26 +512,37 @@ module yav1_control
         // A start that waits for the core goes out first, so that an
         // accepted frame always ends with end-of-frame packets.
         CR_IDLE:
-          if ((control[0] || abort_pending || loss_pending) && !start_waiting) begin
+          if ((control[0] || reset_pending || abort_pending || loss_pending) && !start_waiting) begin
             core_reset    <= CR_HOLD;
             abort_pending <= 1'b0;
             loss_pending  <= 1'b0;
+            reset_pending <= 1'b0;
           end
+        // End the cut frame once the core is held in reset and the flush has
+        // sent its EOF packets, so that a start right behind the write that
+        // clears the bit is taken. A start accepted during the sequence is kept.
         CR_HOLD:
-          if (core_in_reset && (ack_sync || link != L_UP) && !control[0])
+          if (core_in_reset && (ack_sync || link != L_UP) && !control[0]) begin
             core_reset <= CR_RELEASE;
+            if (!start_waiting) begin
+              frame_running <= 1'b0;
+              in_use        <= '0;
+            end
+          end
         CR_RELEASE:
           if (!core_in_reset)
             core_reset <= CR_FINISH;
         CR_FINISH:
-          if (!ack_sync || link != L_UP) begin
-            core_reset    <= CR_IDLE;
-            frame_running <= 1'b0;
-            in_use        <= '0;
-          end
+          if (!ack_sync || link != L_UP)
+            core_reset <= CR_IDLE;
         default:
           core_reset <= CR_IDLE;
       endcase
+
+      // Latch a core reset bit seen while a start waits, because the host can
+      // clear the bit again before the start goes out.
+      if (control[0] && start_waiting)
+        reset_pending <= 1'b1;
 
       // end the frame on both lanes' end-of-frame packets
       lane_eof_last <= lane_eof_toggle;
@@ -594,15 +606,20 @@ module yav1_control
       if ((is_write && req.addr == ADDR_LINK_TIMEOUT) || link != L_UP)
         timeout_send <= 1'b1;
 
-      if (take && req.op == REQ_ABORT && frame_running)
+      // An ABORT while a core reset already ends the frame is dropped, so
+      // that it cannot abort a start accepted later in the same sequence.
+      if (take && req.op == REQ_ABORT && frame_running && (core_reset == CR_IDLE || start_waiting))
         abort_pending <= 1'b1;
 
       if (capture_lost)
         error[6] <= 1'b1;
 
-      // Start a frame, or hold the start until the core has finished its
-      // start-up after a reset, because the block trace cannot record the wait.
-      if ((start_write && start_ok) || start_waiting) begin
+      // Start a frame, or hold the start until the reset sequence has ended
+      // and the core has finished its start-up, because the block trace
+      // cannot record the wait.
+      if (start_write && start_ok)
+        start_waiting <= 1'b1;
+      if (((start_write && start_ok) || start_waiting) && core_reset == CR_IDLE) begin
         start_waiting <= !core_ready;
         if (core_ready)
           frame_start_toggle <= !frame_start_toggle;
