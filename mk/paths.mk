@@ -2,10 +2,13 @@
 
 PATHS_BUILD := $(or $(BUILD),build)/paths
 
-# The FIFO of release 1.0 is the reference. Its flags were rewritten so that
-# each handshake only selects between values worked out from registers, which
-# must leave every register and output unchanged in every cycle.
-PATHS_FIFO_RELEASE := dfc8940
+# The flags were rewritten so that each handshake only selects between values
+# worked out from registers, which must leave every register and output
+# unchanged in every cycle. The rewrite was proven against release 1.0's FIFO
+# (dfc8940). The reference is now the FIFO of 033532b, whose sides take each
+# other's reset through the reset handshake, so the proof covers rewrites
+# made since that change.
+PATHS_FIFO_RELEASE := 033532b
 PATHS_FIFO_RTL     := rtl/common/yav1_async_fifo.sv
 PATHS_FIFO_LIB     := rtl/common/yav1_sync2.sv rtl/common/yav1_reset_sync.sv rtl/common/yav1_reset_handshake.sv
 PATHS_FIFO_CONFIGS := 2:0 2:1 3:0 3:1 5:0 5:1
@@ -76,11 +79,12 @@ fifo-equiv-planted:
 paths-fifo-prove-one:
 	$(call paths_fifo_prove,$(PATHS_ONE_DIR),fifo-equiv,$(PATHS_ONE_RTL))
 
-# The deep output FIFO takes the same flag rewrite. Its reference is the
-# FIFO of b9521b8, which reads its block RAM only once the head's write is
-# seen, and the block RAM wrapper is the ASIC model, flattened so that its
-# words match by name.
-PATHS_DEEP_RELEASE := b9521b8
+# The deep output FIFO takes the same flag rewrite, proven against the FIFO
+# of b9521b8, which reads its block RAM only once the head's write is seen.
+# The reference is now the FIFO of 033532b, with the reset handshake. The
+# block RAM wrapper is the ASIC model, flattened so that its words match by
+# name.
+PATHS_DEEP_RELEASE := 033532b
 PATHS_DEEP_RTL     := rtl/common/yav1_deep_fifo.sv
 PATHS_DEEP_LIB     := $(PATHS_FIFO_LIB) rtl/wrap/asic/yav1_ram_dual_clock.sv
 PATHS_DEEP_DEPTHS  := 2 3 4
@@ -148,10 +152,12 @@ paths-deep-prove-one:
 	$(call paths_deep_prove,$(PATHS_ONE_DIR),deep-fifo-equiv,$(PATHS_ONE_RTL))
 
 # The capture's serializer works out both record deltas before the record
-# kind selects one. It is proven equal to the capture of the integration
-# commit at a queue of eight entries, because the proof over the mapped
-# queue of 1,024 entries does not finish.
-PATHS_CAPTURE_RELEASE := 39d3ec4
+# kind selects one, which was proven equal to the capture of 39d3ec4. The
+# reference is now the capture of 2a6ac0d, with the queue of finished bursts
+# and the closing entries counted at the chip. The proof runs at a queue of
+# eight entries, because the proof over the mapped queue of 1,024 entries
+# does not finish.
+PATHS_CAPTURE_RELEASE := 2a6ac0d
 PATHS_CAPTURE_RTL     := rtl/capture/yav1_capture.sv
 
 define paths_capture_prove
