@@ -99,7 +99,7 @@ check-crossings-planted: $(CASE_BUILD)/case0.json $(CASE_BUILD)/case1.json $(CAS
 	  || { cat $(CASE_BUILD)/routed-late.log; echo "check-crossings-planted: FAIL, the late stage route was not reported"; exit 1; }
 	@echo "check-crossings-planted: routed bounds with a 40 ns route from the FIFO storage to its reader"
 	scripts/hold/plant.py late-route $(CASE_BUILD)/case0.sdf $(CASE_BUILD)/late-storage.sdf \
-	  --from-pin 'fifo.mem.0.0$$DPRAM_COMB0/F' --to-cell fifo.mem.0.0_DO_LUT4_C --delay 40
+	  --from-pin 'fifo.mem.0.0$$DPRAM_COMB0/F' --delay 40
 	@if $(CASE_ROUTED) --sdf $(CASE_BUILD)/late-storage.sdf > $(CASE_BUILD)/routed-late-storage.log; then \
 	  echo "check-crossings-planted: FAIL, the late storage read passed"; exit 1; fi
 	@grep "fifo: fifo word settles at" $(CASE_BUILD)/routed-late-storage.log \

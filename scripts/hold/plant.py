@@ -25,7 +25,7 @@ def main():
     parser.add_argument("--cell", help="register whose clock branch is made late")
     parser.add_argument("--delay", type=float, default=2.0, help="late branch or route delay in ns")
     parser.add_argument("--from-pin", help="driver pin, cell/port, of the late route")
-    parser.add_argument("--to-cell", help="cell at the end of the late route")
+    parser.add_argument("--to-cell", help="cell at the end of the late route, every sink of --from-pin if left out")
     parser.add_argument("--clock", help="global buffer whose registers lose their output connections")
     parser.add_argument("--port", default="CLK", help="clock pin of --cell in a clock route table")
     parser.add_argument("--hops", type=int, default=12, help="span hops of a clock branch moved onto the fabric")
@@ -61,7 +61,7 @@ def main():
                 continue
             source = re.sub(r"\\(.)", r"\1", fields[1])
             sink = re.sub(r"\\(.)", r"\1", fields[2]).rsplit("/", 1)[0]
-            if source == args.from_pin and sink == args.to_cell:
+            if source == args.from_pin and args.to_cell in (None, sink):
                 indent = line[:len(line) - len(line.lstrip())]
                 lines[index] = f"{indent}(INTERCONNECT {fields[1]} {fields[2]} ({picoseconds}:{picoseconds}:{picoseconds}) " \
                                f"({picoseconds}:{picoseconds}:{picoseconds}))\n"
