@@ -42,9 +42,10 @@ check-crossings: $(BUILD)/synth/yav1.json
 	exit $$status
 
 # The check must catch a planted unsynchronized register, a planted pointer
-# bound, a synchronizer whose stages leave too little settling time, a stored
-# or held word that settles after its pointer or toggle is used, and routed
-# figures that are missing.
+# bound, a synchronizer whose stages leave too little settling time, straight
+# or through a LUT, logic after a first stage deeper than the post-route
+# script follows, a stored or held word that settles after its pointer or
+# toggle is used, and routed figures that are missing.
 CASE_BUILD := $(REL_BUILD)/crossing-case
 CASE_RTL   := rtl/common/yav1_reset_sync.sv rtl/common/yav1_reset_handshake.sv rtl/common/yav1_sync2.sv \
               rtl/common/yav1_async_fifo.sv rtl/common/yav1_handshake.sv rtl/common/yav1_deep_fifo.sv \
@@ -84,7 +85,7 @@ check-crossings-planted: $(CASE_BUILD)/case0.json $(CASE_BUILD)/case1.json $(CAS
 	@echo "check-crossings-planted: routed bounds with the real host period"
 	$(CASE_ROUTED) --sdf $(CASE_BUILD)/case0.sdf > $(CASE_BUILD)/routed.log \
 	  || { cat $(CASE_BUILD)/routed.log; echo "check-crossings-planted: FAIL, the clean routed design failed"; exit 1; }
-	@grep -E "least settling|word groups|routed PASS" $(CASE_BUILD)/routed.log
+	@grep -E "least settling|reached through LUTs|word groups|routed PASS" $(CASE_BUILD)/routed.log
 	@echo "check-crossings-planted: routed bounds with a planted 1.2 ns host period"
 	@if $(CASE_ROUTED) --sdf $(CASE_BUILD)/case0.sdf --clock usb_clk=host:1.2 > $(CASE_BUILD)/routed-planted.log; then \
 	  echo "check-crossings-planted: FAIL, the planted bound passed"; exit 1; fi
@@ -97,6 +98,16 @@ check-crossings-planted: $(CASE_BUILD)/case0.json $(CASE_BUILD)/case1.json $(CAS
 	  echo "check-crossings-planted: FAIL, the late stage route passed"; exit 1; fi
 	@grep "level_sync: .* of settling" $(CASE_BUILD)/routed-late.log \
 	  || { cat $(CASE_BUILD)/routed-late.log; echo "check-crossings-planted: FAIL, the late stage route was not reported"; exit 1; }
+	@echo "check-crossings-planted: routed bounds with a 7 ns route from the first stage of fifo.rside_reset into its LUT"
+	lut=$$(python3 -c 'import json, sys; records = json.load(open(sys.argv[1])); \
+	  print(next(r["stage_logic"][0] for r in records if r["instance"] == "fifo.rside_reset"))' $(CASE_BUILD)/route0.json) \
+	  && scripts/hold/plant.py late-route $(CASE_BUILD)/case0.sdf $(CASE_BUILD)/late-logic.sdf \
+	  --from-pin fifo.rside_reset.sync_meta_TRELLIS_FF_Q/Q --to-cell "$$lut" --delay 7
+	@if $(CASE_ROUTED) --sdf $(CASE_BUILD)/late-logic.sdf > $(CASE_BUILD)/routed-late-logic.log; then \
+	  echo "check-crossings-planted: FAIL, the late route into the LUT passed"; exit 1; fi
+	@grep "fifo.rside_reset: fifo.rside_reset.sync_out_TRELLIS_FF_Q gets .* of settling.* through 1 LUT," \
+	  $(CASE_BUILD)/routed-late-logic.log \
+	  || { cat $(CASE_BUILD)/routed-late-logic.log; echo "check-crossings-planted: FAIL, the late route into the LUT was not reported"; exit 1; }
 	@echo "check-crossings-planted: routed bounds with a 40 ns route from the FIFO storage to its reader"
 	scripts/hold/plant.py late-route $(CASE_BUILD)/case0.sdf $(CASE_BUILD)/late-storage.sdf \
 	  --from-pin 'fifo.mem.0.0$$DPRAM_COMB0/F' --delay 40
@@ -133,6 +144,14 @@ check-crossings-planted: $(CASE_BUILD)/case0.json $(CASE_BUILD)/case1.json $(CAS
 	  > $(CASE_BUILD)/routed-logic.log; then echo "check-crossings-planted: FAIL, logic before a first stage passed"; exit 1; fi
 	@grep "level_sync: .* reaches the first stage through logic" $(CASE_BUILD)/routed-logic.log \
 	  || { cat $(CASE_BUILD)/routed-logic.log; echo "check-crossings-planted: FAIL, the logic was not reported"; exit 1; }
+	@echo "check-crossings-planted: routed figures with logic after the first stage of fifo.rside_reset left unfollowed"
+	python3 -c 'import json, sys; records = json.load(open(sys.argv[1])); \
+	  [r.update(logic_beyond=[s["path"][0]["cell"] for s in r["stages"]][:1]) for r in records if r["instance"] == "fifo.rside_reset"]; \
+	  json.dump(records, open(sys.argv[2], "w"))' $(CASE_BUILD)/route0.json $(CASE_BUILD)/route-deep.json
+	@if scripts/crossings/routed_crossings.py --route $(CASE_BUILD)/route-deep.json --sdf $(CASE_BUILD)/case0.sdf $(CASE_HELD) \
+	  > $(CASE_BUILD)/routed-deep.log; then echo "check-crossings-planted: FAIL, unfollowed logic after a first stage passed"; exit 1; fi
+	@grep "fifo.rside_reset: .* drives logic deeper than the post-route script follows" $(CASE_BUILD)/routed-deep.log \
+	  || { cat $(CASE_BUILD)/routed-deep.log; echo "check-crossings-planted: FAIL, the unfollowed logic was not reported"; exit 1; }
 	@echo "check-crossings-planted: routed check without its SDF"
 	@if $(CASE_ROUTED) --sdf $(CASE_BUILD)/missing.sdf > $(CASE_BUILD)/routed-missing.log; then \
 	  echo "check-crossings-planted: FAIL, the check passed without an SDF"; exit 1; fi

@@ -109,6 +109,24 @@ class Timing:
                     return pin, high
         return None, None
 
+    def stage_path(self, first, stage):
+        """Data pin of a later stage and the longest delay from the first stage's Q to it, routes and LUTs."""
+        previous, total = self.pin(first, "Q"), 0.0
+        into = None
+        for hop in stage["path"]:
+            into = self.pin(hop["cell"], hop["input"])
+            driver = self.design.driver.get(into)
+            if into is None or previous is None or driver is None or driver[0] != previous:
+                return None, None
+            total += driver[2]
+            if "output" in hop:
+                previous = self.pin(hop["cell"], hop["output"])
+                arcs = [high for end, _, high in self.design.arcs_from.get(into, []) if end == previous]
+                if not arcs:
+                    return None, None
+                total += max(arcs)
+        return into, total
+
     def setup(self, pin):
         cell, port = self.design.pin_names[pin]
         values = [check[4][1] for check in self.design.sdf.cells[cell].checks if check[0] == port]
@@ -392,6 +410,7 @@ def main():
                 problems.append(f"{instance}: the FIFO's other pointer synchronizer {other} is missing")
 
     rows = []
+    later, through_logic = 0, 0
     for instance, bits in sorted(groups.items()):
         dest, dest_period = domain_of(bits[0].get("clock"), clocks)
         sources = {("pin", None) if b.get("source_type") == "TRELLIS_IO" else domain_of(b.get("source_clock"), clocks)
@@ -401,32 +420,44 @@ def main():
         if dest is None or dest not in settling:
             problems.append(f"{instance}: destination clock {bits[0].get('clock')} not known")
 
-        # find the settling time left to each bit
+        # Find the settling time left to each bit. A later stage may sit
+        # behind LUTs, and then the whole path counts against its settling.
         worst_settling, worst_route, route_bound = None, 0.0, None
         for b in bits:
-            first, second = b["cell"], b.get("second")
-            if second is None:
+            first, stages = b["cell"], b.get("stages")
+            if not stages:
                 problems.append(f"{instance}: {first} has no second stage")
                 continue
-            if first not in timing.design.sdf.cells or second not in timing.design.sdf.cells:
-                problems.append(f"{instance}: {first} or {second} is not in the SDF, which belongs to another route")
-                continue
-            stage_pin, stage_route = timing.data_input(second, first)
-            tco = timing.clock_to_out(first)
-            setup = timing.setup(stage_pin) if stage_pin is not None else None
-            launch, capture = timing.clock_arrival(first), timing.clock_arrival(second)
-            if None in (stage_pin, tco, setup, launch, capture) or dest_period is None:
-                problems.append(f"{instance}: no complete stage timing for {second} in the SDF")
-                continue
-            fixed = dest_period - tco - setup + capture[0] - launch[1]
-            left = fixed - stage_route
-            bound = fixed - settling.get(dest, float("inf"))
-            if worst_settling is None or left < worst_settling:
-                worst_settling, route_bound = left, bound
-            worst_route = max(worst_route, stage_route)
-            if left < settling.get(dest, float("inf")):
-                problems.append(f"{instance}: {second} gets {left:.2f} ns of settling, {settling[dest]:.1f} ns "
-                                f"required (stage route {stage_route:.2f} ns, bound {bound:.2f} ns)")
+            if b.get("logic_beyond"):
+                problems.append(f"{instance}: {first} drives logic deeper than the post-route script follows "
+                                f"({', '.join(b['logic_beyond'])}), so the registers behind it are not bounded")
+            for stage in stages:
+                second, logic = stage["cell"], len(stage["path"]) - 1
+                cells = [first, second] + [hop["cell"] for hop in stage["path"][:-1]]
+                missing = [cell for cell in cells if cell not in timing.design.sdf.cells]
+                if missing:
+                    problems.append(f"{instance}: {', '.join(missing)} not in the SDF, which belongs to another route")
+                    continue
+                stage_pin, stage_route = timing.stage_path(first, stage)
+                tco = timing.clock_to_out(first)
+                setup = timing.setup(stage_pin) if stage_pin is not None else None
+                launch, capture = timing.clock_arrival(first), timing.clock_arrival(second)
+                if None in (stage_pin, tco, setup, launch, capture) or dest_period is None:
+                    problems.append(f"{instance}: no complete stage timing for {second} in the SDF")
+                    continue
+                through_logic += 1 if logic else 0
+                later += 1
+                fixed = dest_period - tco - setup + capture[0] - launch[1]
+                left = fixed - stage_route
+                bound = fixed - settling.get(dest, float("inf"))
+                if worst_settling is None or left < worst_settling:
+                    worst_settling, route_bound = left, bound
+                worst_route = max(worst_route, stage_route)
+                if left < settling.get(dest, float("inf")):
+                    path = f"stage path {stage_route:.2f} ns through {logic} LUT{'s' if logic > 1 else ''}" if logic \
+                        else f"stage route {stage_route:.2f} ns"
+                    problems.append(f"{instance}: {second} gets {left:.2f} ns of settling, {settling[dest]:.1f} ns "
+                                    f"required ({path}, bound {bound:.2f} ns)")
 
         # time each pointer bit from its source edge
         source_name, period = (None, None)
@@ -482,7 +513,9 @@ def main():
     if settled:
         tightest = min(settled, key=lambda r: r[10] - settling.get(r[2], 0.0))
         print(f"check-crossings: least settling {tightest[10]:.2f} ns against {settling.get(tightest[2], 0):.1f} ns "
-              f"({tightest[0]}), worst stage route {max(r[9] for r in rows):.2f} ns")
+              f"({tightest[0]}), worst stage path {max(r[9] for r in rows):.2f} ns")
+    print(f"check-crossings: {through_logic} of {later} later stages are reached through LUTs, "
+          f"their whole path counted against settling")
     print(f"check-crossings: {sum(r[8] for r in rows)} of {sum(r[3] for r in rows)} stage pairs share a slice, "
           f"which is not required")
 
