@@ -91,6 +91,8 @@ check-crossings-planted: $(CASE_BUILD)/case0.json $(CASE_BUILD)/case1.json $(CAS
 	  echo "check-crossings-planted: FAIL, the planted bound passed"; exit 1; fi
 	@grep "fifo.rptr_sync: latest pointer bit" $(CASE_BUILD)/routed-planted.log \
 	  || { echo "check-crossings-planted: FAIL, the planted bound was not reported"; exit 1; }
+	@grep "u_capture_sent_sync: latest pointer bit" $(CASE_BUILD)/routed-planted.log \
+	  || { echo "check-crossings-planted: FAIL, the planted bound of the Gray count was not reported"; exit 1; }
 	@echo "check-crossings-planted: routed bounds with a 7 ns route between the stages of level_sync"
 	scripts/hold/plant.py late-route $(CASE_BUILD)/case0.sdf $(CASE_BUILD)/late-stage.sdf \
 	  --from-pin level_sync.sync_meta_TRELLIS_FF_Q/Q --to-cell level_sync.sync_out_TRELLIS_FF_Q --delay 7
@@ -117,7 +119,7 @@ check-crossings-planted: $(CASE_BUILD)/case0.json $(CASE_BUILD)/case1.json $(CAS
 	  || { cat $(CASE_BUILD)/routed-late-storage.log; echo "check-crossings-planted: FAIL, the late storage read was not reported"; exit 1; }
 	@echo "check-crossings-planted: routed bounds with a 30 ns route from the held number to its copy"
 	scripts/hold/plant.py late-route $(CASE_BUILD)/case0.sdf $(CASE_BUILD)/late-held.sdf \
-	  --from-pin number_TRELLIS_FF_Q/Q --to-cell number_copy_TRELLIS_FF_Q_1 --delay 30
+	  --from-pin number_TRELLIS_FF_Q/Q --delay 30
 	@if $(CASE_ROUTED) --sdf $(CASE_BUILD)/late-held.sdf > $(CASE_BUILD)/routed-late-held.log; then \
 	  echo "check-crossings-planted: FAIL, the late held number passed"; exit 1; fi
 	@grep "number: held word settles at" $(CASE_BUILD)/routed-late-held.log \

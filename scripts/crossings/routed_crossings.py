@@ -416,7 +416,7 @@ def main():
         sources = {("pin", None) if b.get("source_type") == "TRELLIS_IO" else domain_of(b.get("source_clock"), clocks)
                    for b in bits if not is_constant(b)}
         live = [b for b in bits if not is_constant(b)]
-        gray = bool(re.search(r"\.((wptr|rptr)_sync|u_capture_sent_sync)$", instance))
+        gray = bool(re.search(r"(^|\.)((wptr|rptr)_sync|u_capture_sent_sync)$", instance))
         if dest is None or dest not in settling:
             problems.append(f"{instance}: destination clock {bits[0].get('clock')} not known")
 

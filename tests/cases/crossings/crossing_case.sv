@@ -90,6 +90,27 @@ module crossing_case #(
       number_copy <= number;
   end
 
+  // Count the handshake words in Gray code towards osc, as the bridge counts
+  // the capture words that the USB chip takes.
+  logic [2:0] sent_binary, sent_gray, sent_gray_osc, sent_step;
+  (* keep *) logic [2:0] sent_osc;
+
+  assign sent_step = sent_binary + 1'b1;
+
+  always_ff @(posedge usb_clk or negedge host_rst_n)
+    if (!host_rst_n) begin
+      sent_binary <= '0;
+      sent_gray   <= '0;
+    end else if (word_valid) begin
+      sent_binary <= sent_step;
+      sent_gray   <= sent_step ^ (sent_step >> 1);
+    end
+
+  yav1_sync2 #(.WIDTH(3)) u_capture_sent_sync (.clk(osc_25m), .rst_n(osc_rst_n), .d(sent_gray), .q(sent_gray_osc));
+
+  always_ff @(posedge osc_25m)
+    sent_osc <= {sent_gray_osc[2], ^sent_gray_osc[2:1], ^sent_gray_osc};
+
   // The planted fault samples the osc register straight into host.
   logic direct;
 
