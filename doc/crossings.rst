@@ -302,8 +302,10 @@ Routed rules
 ~~~~~~~~~~~~
 
 ``flow/crossings_route.py`` runs inside nextpnr after routing. For every
-first stage it records its placement, the register that drives it and the
-second stage. ``scripts/crossings/routed_crossings.py`` then takes every delay
+first stage it records its placement, the register that drives it and every
+later stage, which is a register on the same clock that the first stage
+reaches straight or through at most three LUTs, with the path to it.
+``scripts/crossings/routed_crossings.py`` then takes every delay
 from the SDF of the same run, the maximum of each, and applies two rules to
 the synchronizers. A third rule, for the words that cross beside them, is
 described after these.
@@ -316,11 +318,20 @@ described after these.
   bit from the source edge also bounds the skew between any two bits.
 * Every synchronizer bit must leave the second stage at least the settling
   time of its destination clock (next section). The time left is one
-  destination period less the clock-to-out of the first stage, the route
+  destination period less the clock-to-out of the first stage, the path
   between the stages and the setup time of the second stage, corrected by the
   difference between the two stages' clock arrivals. The report gives the
-  longest stage route that each synchronizer could have (the ``limit``
+  longest stage path that each synchronizer could have (the ``limit``
   column).
+
+Every later stage is a second stage for this rule, because each of them can
+sample a metastable first stage. In ``yav1_reset_handshake`` the first stage
+reaches ``sync_out`` through one LUT (``sync_meta && acked``) and ``held``
+through two, so the path there is the route into the LUT, the LUT delays and
+the route on to the register. The report gives the number of later stages
+behind LUTs, and the check fails when the post-route script met logic deeper
+than it follows. Logic before a first stage is a different fault, which both
+checks reject.
 
 The two stages need not share a slice. The report still counts the pairs that
 do, for information.
@@ -509,8 +520,10 @@ from the oscillator clock to the host clock through a direct-read FIFO
 (``fifo``), a read-ahead FIFO (``ahead_fifo``), a block RAM FIFO
 (``block_fifo``) and a handshake (``word_crossing``). It also holds a number
 beside a toggle, as control holds the frame number, with the one exception
-in ``tests/cases/crossings/exceptions.txt``, and passes a level through one
-``yav1_sync2``. The netlist check must pass on the clean design and fail on
+in ``tests/cases/crossings/exceptions.txt``, passes a level through one
+``yav1_sync2``, and counts the handshake words in Gray code into the
+oscillator domain through ``u_capture_sent_sync``, as the bridge counts the
+capture words. The netlist check must pass on the clean design and fail on
 the same design built with ``PLANT=1``, which samples an oscillator register
 straight into a host register::
 
@@ -518,27 +531,35 @@ straight into a host register::
 
 The routed check reads the test design's own route, made with the post-route
 script and ``--sdf`` as the release route is. It must pass on the clean
-design, with a word row for each of the five kinds, and fail on nine planted
-faults:
+design, with a word row for each of the five kinds, and fail on eleven
+planted faults:
 
-* the host period given as 1.2 ns, which breaks the pointer bound::
+* the host period given as 1.2 ns, which breaks the pointer bound of every
+  FIFO and of the Gray count::
 
-    check-crossings: fifo.rptr_sync: latest pointer bit at 0.96 ns, bound -0.80 ns
+    check-crossings: fifo.rptr_sync: latest pointer bit at 0.94 ns, bound -0.80 ns
+    check-crossings: u_capture_sent_sync: latest pointer bit at 1.11 ns, bound -0.80 ns
 
 * a copy of the SDF in which the route between the two stages of
   ``level_sync`` takes 7 ns, which leaves too little settling time::
 
     check-crossings: level_sync: level_sync.sync_out_TRELLIS_FF_Q gets 2.61 ns of settling, 4.4 ns required (stage route 7.00 ns, bound 5.21 ns)
 
+* a copy of the SDF in which the route from the first stage of
+  ``fifo.rside_reset`` into its LUT takes 7 ns, with the LUT named from the
+  routed figures::
+
+    check-crossings: fifo.rside_reset: fifo.rside_reset.sync_out_TRELLIS_FF_Q gets 2.31 ns of settling, 4.4 ns required (stage path 7.30 ns through 1 LUT, bound 5.21 ns)
+
 * a copy of the SDF in which the route from the FIFO storage into the
   reader's logic takes 40 ns::
 
-    check-crossings: fifo: fifo word settles at status_led_TRELLIS_FF_Q_3/M 45.08 ns after its write edge, bound 33.24 ns (slack -11.84 ns)
+    check-crossings: fifo: fifo word settles at status_led_TRELLIS_FF_Q/M 45.31 ns after its write edge, bound 33.12 ns (slack -12.19 ns)
 
 * a copy of the SDF in which the route from the held number to its copy takes
   30 ns::
 
-    check-crossings: number: held word settles at number_copy_TRELLIS_FF_Q_1/M 33.53 ns after its write edge, bound 23.28 ns (slack -10.26 ns)
+    check-crossings: number: held word settles at number_copy_TRELLIS_FF_Q/M 33.53 ns after its write edge, bound 23.24 ns (slack -10.29 ns)
 
 * a copy of the SDF with the FIFO storage renamed, so that the FIFO has no
   word to bound::
@@ -553,6 +574,11 @@ faults:
 * routed figures in which the source of ``level_sync`` is a LUT::
 
     check-crossings: level_sync: trigger_osc reaches the first stage through logic
+
+* routed figures in which the LUT after the first stage of
+  ``fifo.rside_reset`` is marked as not followed::
+
+    check-crossings: fifo.rside_reset: fifo.rside_reset.sync_meta_TRELLIS_FF_Q drives logic deeper than the post-route script follows (fifo.rside_reset.sync_meta_LUT4_D), so the registers behind it are not bounded
 
 * an SDF that does not exist,
 * a timing database that does not exist.
@@ -682,6 +708,10 @@ Known issues
   enable or address a reset can cut in mid-cycle. Behind a FIFO this is
   harmless, because the same reset drops every entry, but elsewhere it is not
   checked.
+* No route of the whole design has yet been made with the post-route script
+  that follows the first stage through LUTs. The stages of the side resets
+  behind LUTs and the Gray count ``u_bridge.u_capture_sent_sync`` have been
+  bounded only in the test design so far.
 * The release place and route in the Makefile does not yet run the
   post-route script or write the SDF, so ``make check-crossings`` fails until
   it does. The figures above come from a route with the same options and
