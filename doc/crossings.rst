@@ -712,7 +712,3 @@ Known issues
   that follows the first stage through LUTs. The stages of the side resets
   behind LUTs and the Gray count ``u_bridge.u_capture_sent_sync`` have been
   bounded only in the test design so far.
-* The release place and route in the Makefile does not yet run the
-  post-route script or write the SDF, so ``make check-crossings`` fails until
-  it does. The figures above come from a route with the same options and
-  these two added.
