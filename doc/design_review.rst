@@ -62,8 +62,8 @@ The status is "passes" where the named make target or testbench scenario passes 
    * - 8
      - A core reset flushes the output FIFOs after the bridge has sent part of a packet. The bridge completes the packet with the next frame's words and every later packet is misframed.
      - serious
-     - The host side completes an output flush only at a packet boundary, pads a cut packet and sends an aborted ``EOF`` per lane.
-     - ``make tb_core_reset_mid_packet``
+     - The host side completes an output flush only at a packet boundary, pads a cut packet and sends an aborted ``EOF`` per lane. The zero-delay scenario cannot show a transmitter register that sees the FIFO's flag change between clock edges, which row 76 covers.
+     - ``make tb_core_reset_mid_packet``, and row 76
      - passes
    * - 9
      - In the ASIC build a flop divider's clock edge comes after the core flops update in simulation, so control flops see core values two cycles earlier than in the FPGA build. The block traces of the two builds differ.
