@@ -289,6 +289,17 @@ module yav1_host_bridge
   // capture. Only power-on clears the count, because the capture compares it
   // with its own count of words handed over across a host reset.
   logic [5:0] sent_binary, sent_gray, sent_gray_core, sent_step;
+  logic       capture_counted;
+
+  // Take the mark through two registers of its own before the count. A host
+  // reset clears the mark at any phase of usb_clk, and the count that only
+  // power-on clears must never see it change between two edges.
+  yav1_sync2 u_capture_taken_sync (
+    .clk   (usb_clk),
+    .rst_n (por_host_n),
+    .d     (capture_taken),
+    .q     (capture_counted)
+  );
 
   assign sent_step = sent_binary + 1'b1;
 
@@ -296,7 +307,7 @@ module yav1_host_bridge
     if (!por_host_n) begin
       sent_binary <= '0;
       sent_gray   <= '0;
-    end else if (capture_taken) begin
+    end else if (capture_counted) begin
       sent_binary <= sent_step;
       sent_gray   <= sent_step ^ (sent_step >> 1);
     end
