@@ -468,13 +468,13 @@ for the ECP5, so the figures below are assumed.
      - 1,000 years
      - project target
    * - Synchronizer bits in the device
-     - at most 256
+     - at most 512
      - the check fails above this
    * - Data changes at a first stage
      - at most one per source cycle, so 100 MHz from host or sdram and 50 MHz from core
      - design
    * - MTBF of one bit
-     - 256 × 1,000 years = 8.08 × 10\ :sup:`12` s
+     - 512 × 1,000 years = 1.62 × 10\ :sup:`13` s
      - derived
 
 Solving for the settling time gives ``t = τ ln(MTBF · T_w · f_c · f_d)``. Every
@@ -491,23 +491,23 @@ throughout.
      - Used by the check
    * - core
      - 50 MHz
-     - 42.84
-     - 4.28 ns
-     - 4.3 ns
-   * - sdram, host
-     - 100 MHz
      - 43.54
      - 4.35 ns
      - 4.4 ns
+   * - sdram, host
+     - 100 MHz
+     - 44.23
+     - 4.42 ns
+     - 4.5 ns
    * - osc (test design only)
      - 25 MHz
-     - 42.15
-     - 4.21 ns
+     - 42.84
+     - 4.28 ns
      - 4.3 ns
 
-In a 10 ns destination period this leaves about 5.2 ns for the route between
+In a 10 ns destination period this leaves about 5.1 ns for the route between
 the stages. The settling time grows in proportion to ``τ``, so if the real
-``τ`` were twice the assumed one, 8.7 ns would be needed and the 100 MHz
+``τ`` were twice the assumed one, 8.9 ns would be needed and the 100 MHz
 synchronizers could not meet it with two stages. The figures should be
 replaced when measured values exist.
 
@@ -689,8 +689,8 @@ Known issues
 
 * The settling times rest on an assumed resolution time constant and window
   of the ECP5 flip-flop, because neither is published. A constant twice the
-  assumed one would need 8.7 ns at a 100 MHz destination, and the least
-  settling time found is 8.29 ns.
+  assumed one would need 8.9 ns at a 100 MHz destination, and the least
+  settling time on seed 1 of the release route of d21fbc5 is 7.43 ns.
 * The routed delays are those of nextpnr's model, which gives the global clock
   network no delay. The difference between the clock trees of two unrelated
   clocks is left to the 2.0 ns pointer margin.
@@ -708,7 +708,8 @@ Known issues
   enable or address a reset can cut in mid-cycle. Behind a FIFO this is
   harmless, because the same reset drops every entry, but elsewhere it is not
   checked.
-* No route of the whole design has yet been made with the post-route script
-  that follows the first stage through LUTs. The stages of the side resets
-  behind LUTs and the Gray count ``u_bridge.u_capture_sent_sync`` have been
-  bounded only in the test design so far.
+* The release route of d21fbc5 has 275 synchronizer bits, more than the 256
+  that the settling times then assumed, so its ``make check-crossings``
+  failed. The routed check with the budget of 512 bits, run afterwards on the
+  same route, passes (least settling 7.43 ns against 4.5 ns, 84 of 317 later
+  stages behind LUTs, 16 word groups with at least 18.36 ns of slack).

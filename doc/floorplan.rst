@@ -74,7 +74,7 @@ Where the units sit
      - As channel A, on the right I/O cells
    * - Host bridge (bus engine, parser, packet multiplexer, FIFO host sides)
      - Top edge, around the middle
-     - Its 46 registered pins span the top edge, and ``usb_clk`` is the clock with the least margin (101.21 MHz against 100 MHz on seed 1 of the first route, with a worst path that was 78% routing)
+     - Its 46 registered pins span the top edge, and ``usb_clk`` is the clock with the least margin (105.66 MHz against 100 MHz on seed 1 of the release route of d21fbc5, with a worst path from the parser's burst write flag into its queue-free decode)
    * - Control domain
      - Near the bridge
      - The three register FIFOs join it to the bridge, and its paths are timed at the core period of 20 ns
@@ -93,7 +93,7 @@ The first full place and route (run record "First full place and route", commit 
 Placement of the release route
 -------------------------------
 
-The release route of release 1.0 (run record "Timing closure of the full image, release route", commit dfc8940, seed 1, the committed seed) also has no placement constraint, and its placement follows the intended positions. The picture ``runs/2026-12-21-release-dfc8940-seed1.png`` shows one square per tile with a placed cell, and ``runs/2026-12-21-release-seed1.png`` the same seed of the earlier route of commit 0a87710, which has the same arrangement.
+The release route of commit d21fbc5 (run record "Release route of d21fbc5", seed 1, the committed seed) has no placement constraint, and its placement follows the intended positions. The picture ``runs/2026-12-22-release-d21fbc5-seed1.png`` shows one square per tile with a placed cell. The release route of release 1.0 (commit dfc8940) is kept in ``runs/2026-12-21-release-dfc8940-seed1.png`` for comparison. Its blenders sat to the right of the centre, and in the present route they sit in the upper left, above filter lane 0.
 
 .. list-table::
    :header-rows: 1
@@ -106,22 +106,22 @@ The release route of release 1.0 (run record "Timing closure of the full image, 
      - Along the left and right edges, beside their pins
    * - Grey, red, dark grey
      - Host bridge, capture unit, control domain
-     - Along the top edge, around the middle
+     - Along the top edge, the bridge and control in the middle and the capture unit at the right
    * - Green, dark green
      - Filter lanes 0 and 1
-     - The left half, lane 0 above lane 1
+     - The left half, from the second EBR row down
    * - Light and dark blue
      - Fetch engines with their tile caches
      - The centre, across all four EBR rows
    * - Browns
      - OBMC blenders
-     - The upper right, and right of the centre below the fetch engines
+     - The upper left, and the upper right beside the capture unit
    * - Orange, red-orange
      - Front end, estimator
-     - The lower right, below the blenders
+     - The right half below the channel B pins, down to the bottom edge
    * - Lilac, pink, purple
      - Trace buffer and packers
-     - The upper left and the top, near the bridge
+     - The top, between the blenders and the capture unit
 
 Placement regions
 -----------------

@@ -17,10 +17,10 @@ DEFAULT_CLOCKS = ["usb_clk=host:10", "clk_sdram=sdram:10", "CLKOP=sdram:10",
 
 # Minimum settling time between the stages, by destination clock, from the
 # MTBF derivation in the crossing guide (assumed flip-flop figures).
-DEFAULT_SETTLING = ["core=4.3", "sdram=4.4", "host=4.4", "osc=4.3"]
+DEFAULT_SETTLING = ["core=4.4", "sdram=4.5", "host=4.5", "osc=4.3"]
 
 # The settling times hold for a device MTBF of 1,000 years over this many bits.
-MAX_STAGES = 256
+MAX_STAGES = 512
 
 # Words held beside a toggle, outside any FIFO or handshake: launch register
 # glob, announcing synchronizer, glob of the toggle register that feeds it.
