@@ -13,19 +13,21 @@ make test
 This is what CI runs, through `.ci/run`, which installs the Debian packages it needs, checks that the FPGA tools of the machine image are present and that 8 GB are free for the build folder, and removes the build folder at the end. The checks run in four phases, side by side within a phase, and the run ends with a line `N passed, M failed`:
 
 1. the model library;
-2. lint, synthesis of the whole image, the planted core-rate results, the model's unit tests and planted inputs, every unit testbench with the capture unit's, the core bench against the model (17 short streams, five of them 12-bit, one of 4x4 blocks), the top-level testbench scenarios (21) and the wrong-capture-edge check;
+2. lint, synthesis of the whole image, the planted core-rate results, the model's unit tests and planted inputs, every unit testbench with the capture unit's, the core bench against the model (17 short streams, five of them 12-bit, one of 4x4 blocks), the top-level testbench scenarios (26) and the wrong-capture-edge check;
 3. the pin checks and the generated pin table, the wrapper-equivalence check, the golden block-trace digests, the model-against-RTL read count, packing of the image for the device with `nextpnr --pack-only` and a resource check, the planted faults of `tests/cases/mutants.tsv`, the planted hold cases and the planted rate tables;
-4. the planted crossing and release-timing cases, the replay checks and one top-level capture replayed in the core bench.
+4. the planted crossing, reset-crossing and release-timing cases, the replay checks and one top-level capture replayed in the core bench.
 
 Place, route and the bitstream are release runs, not CI checks.
 
-A whole CI run from a clean clone of commit 28492f1, with no HOME set, took 780 s (13 minutes) and passed 33 of 33 checks on a 15-core machine. A run of 3b10f5c beside two simulations took 786 s and passed 33 of 33. The CI dry run of commit 8958b08 passed 32 of 33 in 882 s; `replay-test` failed because `replay-top-reset` still listed two frames for the four-cut `core_reset_mid_packet`, which 5715efb fixes.
+A whole CI run from a clean clone of commit 167f385, with no HOME set, took 271 s and passed 34 of 34 checks on a 15-core machine.
 
 ## Releases
 
 Release 1.0 is commit dfc8940. `make release` ran from a clean checkout of that commit and passed 18 of 18 release checks in 9,736 s. The committed seed 1 (55.99, 112.12 and 101.31 MHz) and seed 4 met every clock and hold, and seeds 2 and 3 stopped at the 150-minute route limit (`runs/2026-12-21-timing-closure.md`). Its committed seed was not fixed before the work: it was moved from 1 to 2 after seed 1 stopped on a trial route (f0789b3), and back to 1 after seeds 1 and 4 met on the trial routes of dfc8940 (94ca0fc). Release 1.0's timing line therefore does not show the bar met on a seed chosen beforehand. The committed seed is now 1, set before the next release's routes, and is not moved for their result.
 
-Since then the design has changed on purpose: 64-bit read return beats, filter units that take only the rows under their vertical taps, sub-8x8 chroma predicted as AV1 predicts it, 12-bit filter and blend lanes with the bit depth in the frame descriptor, 1,024-word output FIFOs with an output-first bridge, the long-path fixes, hold with the routed clock network and block RAM that never depends on a cross-port collision. These were integrated at commit 3b10f5c. Release 1.1 has not been made. No route of that image meets every clock, so `make release` would fail its timing step, and it was not run. The figures below therefore come from the named runs of the integration, not from a release run.
+Since then the design has changed on purpose: 64-bit read return beats, filter units that take only the rows under their vertical taps, sub-8x8 chroma predicted as AV1 predicts it, 12-bit filter and blend lanes with the bit depth in the frame descriptor, 1,024-word output FIFOs with an output-first bridge, the long-path fixes, hold with the routed clock network, block RAM that never depends on a cross-port collision, frame starts accepted behind the end of a core reset, loads refused while a channel is held in reset, a capture that keeps every burst record and one closing entry per stream, and reset handshakes on every crossing element.
+
+Release 1.1 has not been made. `make release` ran from a clean checkout of d21fbc5 and passed 20 of 22 release checks in 111 minutes (`runs/2026-12-22-release-d21fbc5.md`). All four seeds met every clock and hold. `rates` failed on the two board-time misses, and `check-crossings` on one reset crossing and a settling budget that counted too few synchronizers. The head (85c18d7 and later) fixes the crossing check's two causes, but has not had a release run, and its figures below name their run and commit.
 
 ## Status
 
@@ -33,29 +35,29 @@ Figures name their run and commit. Records of the deciding runs, with report exc
 
 | Target or check | State | Figure | Run and commit |
 |---|---|---|---|
-| Every clock met on the committed seed and one of three others, hold too, all four reported | not met | Trial routes of the integrated image with the reset and select fan-out fix (5701ebf): seed 1 (committed) stopped at the 150-minute limit with 668 arcs left; seeds 2, 3 and 4 routed in 94 to 97 minutes and met the core clock (52.66, 53.17, 57.61 MHz) and the SDRAM clock (113.29, 125.61, 124.33 MHz) but missed the host clock (91.42, 91.33, 94.56 MHz against 100). Before the fix (39d3ec4) all four seeds stopped. The merged head, with the bridge's out-of-context fixes, has not been routed | `make pnr` SEED=1 to 4, `runs/2026-12-21-seed-stalls.md` |
-| Hold with the routed clock network | met where routed | seeds 2 and 3 of 5701ebf: worst slack 0.147, 0.273 and 0.276 ns (core, SDRAM, host) and 0.150, 0.284, 0.195 ns; release 1.0 seeds 1 and 4: 0.143 ns on `clk_core`, skew up to 0.281 ns, assumed pips marked. USB input hold met with the `usb_clk` network bounded at 0.300 ns (assumed pip figures), 0.19 ns margin | `make hold`, `runs/2026-12-21-seed-stalls.md`, `runs/2026-12-21-hold-clock-network.md` |
-| Every clock crossing listed, synchronized and bounded | structural met, routed open | 3,607 crossing bits in 58 groups at b9521b8; the routed bounds exist only for release 1.0 | `make check-crossings` (structural), `runs/2026-12-21-netlist-image-collisions.md` |
+| Every clock met on the committed seed and one of three others, hold too, all four reported | met | Release run of d21fbc5, committed seed 1 fixed before the routes: all four seeds meet every clock and hold. Seed 1: 63.51, 122.13 and 105.66 MHz (core, SDRAM, host against 50, 100 and 100); seeds 2, 3 and 4: 57.27 to 59.52, 124.86 to 129.33 and 105.49 to 110.67 MHz. The head adds one two-flop stage in the bridge (85c18d7) that has not been routed | `make release` at d21fbc5, `runs/2026-12-22-release-d21fbc5.md` |
+| Hold with the routed clock network | met | worst slack 0.143 ns (core), 0.243 ns (SDRAM) and 0.243 ns (host) over the four seeds of d21fbc5, assumed pip delays marked. USB input hold met with the `usb_clk` network bounded at 0.300 ns (assumed pip figures), 0.19 ns margin | `make release` at d21fbc5, `runs/2026-12-21-hold-clock-network.md` |
+| Every clock crossing listed, synchronized and bounded | not met in a release run | The release's check of d21fbc5 failed on one reset crossing (capture mark into the sent count) and on 275 synchronizer bits against a settling budget of 256. The head fixes both: the structural check passes with 0 reset crossings on the synthesis of 85c18d7, and the routed check with the budget of 512 bits, run by hand on seed 1 of d21fbc5, passes (29 Gray buses, least settling 7.43 ns against 4.5 ns, 16 crossing word groups with at least 18.36 ns of slack). No release run has passed the whole check | `make check-crossings`, `runs/2026-12-22-release-d21fbc5.md` |
 | 15 frames/s on every target stream, by core cycles | met, 6.5% margin | Core bench with the SDRAM channel model and 93 MB/s of writes: lowest target `bound-reference` 16.05 frames/s; `mixed-reference` 16.61, `worst-case` 17.08 (12-bit the same), `all-obmc` 19.73, `worst-inside` 25.60, `worst-clamped` 26.35, `narrow-tile` 26.61, `all-warp` 28.65 | `make core-perf` at ecf1acc (`bound-reference` at 838af64), `make core-rate-target`, `runs/2026-12-21-core-cycle-rates.md` |
-| 15 frames/s on every target stream in board time, through the FPGA top with the host at its requirement | not met | Three 1080p frames each, a reference loaded every frame, host 300 MB/s with a 100 µs pause every millisecond: `worst-case` 16.36 (12-bit 16.36), `all-obmc` 17.64, `all-warp` 19.68, `worst-inside` 21.25, `narrow-tile` 24.23, `worst-clamped` 24.22 meet; `mixed-reference` 14.51 (12-bit 14.51) and `bound-reference` 13.43 miss. Every frame matches the model | `make rates` at ecdf49e and 0daeb01, `runs/2026-12-21-board-time-rates.md` |
+| 15 frames/s on every target stream in board time, through the FPGA top with the host at its requirement | not met | Three 1080p frames each, a reference loaded every frame, host 300 MB/s with a 100 µs pause every millisecond: `worst-case` 16.37 (12-bit 16.37), `all-obmc` 17.73 to 18.78, `all-warp` 19.69, `worst-inside` 21.26, `narrow-tile` 24.24, `worst-clamped` 24.22 meet; `mixed-reference` 14.51 (12-bit 14.51) and `bound-reference` 13.43 miss. Every frame matches the model | `make rates` in the release run of d21fbc5, `runs/2026-12-21-board-time-rates.md` |
 | Armed capture rates (not the target) | measured | `worst-inside` armed 16.57 frames/s, 27.0% frozen, 269.9 MB/s of link; `mixed-reference` armed 14.17, 6.0% frozen, 247.4 MB/s | `make rates` at ecdf49e |
 | Limit streams | measured | `adversarial` 9.43 and `half-reference` 10.95 frames/s in board time; `all-4x4` (no target) 13.85 by core cycles | `make rates` at ecdf49e; `make core-perf` at ecf1acc |
 | Read ratio, model against the RTL | equal | every lane's bursts equal in 8 short and 13 one-frame 1080p streams; `worst-case` 2.60, `mixed-reference` 4.17, `bound-reference` 4.83 (the memory budget's bound), `adversarial` 8.86 | `make core-reads`, `core-reads-full` at f27cd5e and bff2799 |
-| Output matches the model | met | 17 core-sim streams in CI; 128 sweep runs and the 13 named 1080p streams through both wrapper sets; 21 top-level scenarios | CI; `make core-sweep` at b9521b8; `make core-sweep-full` at bff2799; `make sim` at fe39a9e |
+| Output matches the model | met | 17 core-sim streams in CI; 128 sweep runs and the 13 named 1080p streams through both wrapper sets; 26 top-level scenarios on testbench seeds 2, 3 and 1 | CI; `make core-sweep` at b9521b8; `make core-sweep-full` at bff2799; `make sim-seeds` and `golden-full` in the release run of d21fbc5 |
 | Sub-8x8 chroma as in AV1 | met | `small-4x4` (mixed references, intra neighbours) matches the model in the core bench; `all-4x4` 7,602,357 core cycles before the lane rows, 13.85 frames/s after | CI `make core-sim`; `runs/2026-12-21-sub8x8-chroma.md` |
 | 12-bit filter and blend lanes, growth within a tenth | met | lane +4.8% LUT4 and +4.5% FF, blender +7.9% and +8.6%, fetch +7.9%, packer +5.7%, no EBR or multiplier added, image +4.6%; 12-bit lane 106.84 and blender 89.77 MHz alone against 66.7 | `make growth-12bit` at 07b7e48, `make ooc` at bccb15b, `runs/2026-12-21-12bit-lanes.md` |
 | Golden block traces, regenerated once and then frozen | met | regenerated at f27cd5e; 23 short and 13 one-frame 1080p digests identical; every later RTL change compared before and after | `make golden`, `make golden-full`, `runs/2026-12-21-golden-regenerated.md` |
-| Scenarios on the FPGA top, slow and fast oscillator | met | 21 of 21 with the board oscillator 100 ppm slow and 21 of 21 with it 100 ppm fast; on the ASIC build 21 of 21 on each of testbench seeds 2, 3 and 1 | `make sim-fpga-both` at 3b10f5c, `make sim-seeds` at 60814c8 |
+| Scenarios on the FPGA top, slow and fast oscillator | met | 26 of 26 with the board oscillator 100 ppm slow and 26 of 26 with it 100 ppm fast | `make sim-fpga-both` in the release run of d21fbc5 |
 | Units timed alone, a third faster than their clock, with the image's `-nowidelut` | met | lowest margins: trace buffer 69.78, fetch engine 81.77, capture 88.18 MHz against 66.7; bridge 150.90 and channel 146.24 MHz against 133 | `make ooc` at bccb15b, `runs/2026-12-21-ooc-after-merge.md` |
 | Long paths of the image timed alone | not met | 8 of 10 runs meet and every finished run meets its clocks (core ≥ 77.04, SDRAM ≥ 136.78, host ≥ 141.22 MHz); the static placer stalls on read path seed 1 and fetch seed 2 | `make ooc-paths` at 4693d59 |
 | No block RAM read depends on a cross-port collision | met | the netlist check finds no blocks read together but written apart (trace banks waived), and both netlist tests see 0 collisions with an unknown-word model | `make netlist-top` at b9521b8 and 3b10f5c, `make netlist-smoke` at b9521b8 |
 | Smoke test on the synthesized netlist | met | the flat image netlist (FPGA top, PLL, I/O cells) in scenario `netlist_frame` against the USB FIFO and SDRAM models: both lanes match the model with 0 block RAM collisions at 3b10f5c and at b9521b8; the core cut gives 2,891 and 147,684 trace lines identical to the RTL at b9521b8 | `make netlist-top` at 3b10f5c; `make netlist-smoke` at b9521b8, `runs/2026-12-21-netlist-image-collisions.md` |
-| Four-state run with no unknown control output after reset | met | no unknown control bit in 20,545 samples, Icarus | `make fourstate` at 83fb60e |
-| Resources | measured | 40,338 LUT4 (48.2%), 41,164 FF, 201 of 208 DP16KD, 96 of 156 MULT18X18D, 158 I/O | `make synth` at 3b10f5c |
+| Four-state run with no unknown control output after reset | met | no unknown control bit in 20,545 samples, Icarus | `make fourstate` in the release run of d21fbc5 |
+| Resources | measured | 40,544 LUT4 (48.5%), 41,507 FF, 201 of 208 DP16KD, 96 of 156 MULT18X18D, 166 I/O; placed 55,004 TRELLIS_COMB (65.8%) | `make synth` and seed 1 in the release run of d21fbc5 |
 | Pins, I/O standards and banks | met | 166 port bits, LVCMOS33, planned banks | CI `make check-pins` |
 | Packing for the device in CI | met | `--pack-only`, every resource within the device, a planted overuse caught | CI `make pack-ci` |
-| I/O timing budgets, assumed figures marked | open | SDRAM and USB figures of seed 1 of a trial route of 8d9bb58, which missed `usb_clk` at 85.70 MHz, not of a release route; `make release` now compares them with the committed seed's route (`io-figures-check`); USB input hold now bounded with the clock network | `runs/2026-12-21-io-budgets-seed1.md`, `doc/timing_host.rst` |
-| Line coverage of 90% | release 1.0 only | 93.4% of 4,639 lines at dfc8940; not run on the integrated design | the release of dfc8940 |
+| I/O timing budgets, assumed figures marked | met | the committed SDRAM and USB tables match the I/O report of the committed seed of d21fbc5 (`io-figures-check`); they were first extracted from a trial route of 8d9bb58; USB input hold bounded with the clock network | `make release` at d21fbc5, `doc/timing_sdram.rst`, `doc/timing_host.rst` |
+| Line coverage of 90% | met | 96.5% of 4,978 RTL lines | `make coverage` in the release run of d21fbc5 |
 | Planted faults caught | met in CI, one subsystem row open | 31 rows in `tests/cases/mutants.tsv`: every row that is not equivalent or a repeat is caught (rows 28 to 31 on the four-beat fill, the bit-depth rounding and the chroma pieces); capture 5 of 5, capture replay 4 of 4, loads 7 of 7, rate tables 10 of 10; the `output_first_inverted` row of `make subsys-faults` hangs instead of being caught (known issues) | CI `make mutants`, `make rates-planted`; `make capture-faults` and `load-faults` at 39d3ec4 |
 | CI within about twenty minutes | met | 780 s from a clean clone, no HOME, 33 of 33 checks | CI dry run of 28492f1 |
 
@@ -108,12 +110,12 @@ Figures name their run and commit. Records of the deciding runs, with report exc
 
 Each item is open, with its reason.
 
-- **No route of the integrated image meets every clock, and release 1.1 has not been made.** In the trial routes of 5701ebf the committed seed 1 stopped at the 150-minute limit with 668 arcs left, and seeds 2, 3 and 4 routed but missed the host clock (91.33 to 94.56 MHz against 100) on a path into the bridge transmitter's `pick` register of about 10.9 ns, some 70% of it routing. The router's heatmap puts the overuse in the lower centre of the device, where the two lanes' fetch engines and filters cross in placement, not at the block RAM rows. The merged head adds the bridge's out-of-context fixes (the transmitter's own lane registers, `usb_clk` 110.12 to 150.90 MHz alone) and has not been routed. The trial routes ran on a machine with a load average of 18 to 63, where placement alone took 40 to 54 minutes, so their route times are not comparable with release 1.0.
+- **Release 1.1 has not been made.** The release run of d21fbc5 met every clock and hold on all four seeds but failed `rates` (the misses below) and `check-crossings` (a reset crossing of the capture mark into the sent count, and 275 synchronizer bits against a settling budget of 256). The head fixes both causes (85c18d7, 167f385) and has not been routed or had a release run. The new stage in the bridge and the capture's `u_capture_sent_sync` are bounded on a route only in the small test design.
 - **Two target streams miss 15 frames/s in board time.** `mixed-reference` runs at 14.51 frames/s (15.02 by its core cycles) and `bound-reference` at 13.43 (13.83), at both bit depths. With 1,024-word output FIFOs about 34 µs of every 100 µs host pause is frozen, which alone costs `mixed-reference` its target. Both streams also take 10% to 16% more core cycles through the FPGA top than in the core bench with its channel model and writes (`bound-reference` 3.61 M against 3.12 M), which is what sets `bound-reference`. The likely cause is the time that a miss takes through the real channels and crossings, and it has not been traced. A trial build with 2,048-word FIFOs and a trace store of 4,096 events held `mixed-reference` at 15.04 frames/s and left `bound-reference` at 14.73 (at its earlier setting). It is not adopted, because it costs a third of the trace window and the replay scenario's lane stall, and a change of the architecture's FIFO depth is reviewed first.
 - **The core bench's frame rates are optimistic** against the FPGA top for miss-heavy streams, for the reason above, so `make core-rate-target` passing does not show the board-time target.
 - **`make ooc-paths` fails.** Every run that finishes meets its clocks, but nextpnr's static placer stalls on seed 1 of the read path harness and seed 2 of the fetch engine with a block RAM overlap of about 18% to 20% that it never resolves. The blocks were counted, not identified.
 - **The most congested nets that remain are combinational enables**: the lane's window shift enable (1,170 loads), the fetch engine's job load enable (524) and the estimator's `accept` (550), which register copies cannot split, and the fetch fill's `fill_channel` (488), whose copies were made but not routed. Placement regions (lanes to their halves, channels to their sides, the bridge to the top) did not legalise with the static placer in two earlier attempts and in 21 minutes on seeds 1 and 2 of the integrated image.
-- **Checks not rerun on the integrated design**: the routed crossing bounds, the I/O timing figures, packing of a routed image, line coverage, `make replay-fpga-seeds` and `make model`. Their last results are those of release 1.0. The hand-off documents (`doc/pins.rst`, `doc/clocks_resets.rst` and `doc/floorplan.rst`) and their placement picture still describe the release route of dfc8940, because no route of the integrated image meets timing.
+- **Checks not rerun on the head**: `make ooc-paths`, `make model` (the load model has no period with a channel held in reset) and `make subsys-faults`, which at the control changes caught 12 of 15 rows (`output_first_inverted`, `post_short` and `drop_block_ends` missed, the last two also with the earlier control unit). The FIFO and capture equivalence proofs now compare with the files of 033532b and 2a6ac0d, so they cover only rewrites made after the reset handshakes and the capture queue. A frame start directly behind an `ABORT` is rejected until the cut frame's flush ends, and the end of a cut frame relies on the host's round trip being longer than the two or three control cycles of the flush acknowledgement.
 - **Hold rests on assumed pip delays** where the Trellis database holds no class (0 to 50 ps a pip), and the `usb_clk` network bound of 0.300 ns behind the 0.19 ns USB input hold margin uses them too. LUT RAM contents are not timed, because the SDF has no write-clock-to-read arc.
 - **The block RAM collision model uses an assumed two-clock window** of 8 ns, about twice the block's 4.26 ns clock-to-output delay. The trace banks are waived in the netlist check because the trace writes only while its dump is idle and reads only during a dump, which rests on reading the RTL. The read enables that the collision fix added are untimed until the next route.
 - **Planted fault `output_first_inverted` of `make subsys-faults` is not caught**: with the output-first compare inverted, `host_pause_load` makes no progress until the 900 s limit instead of failing a check, at 39d3ec4 and later.
