@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it and recomputing its budgets. Every fault below was shown by its failing case, and the specification carries each fix.
 
-Rows 1 to 11 come from the first review of the plan, rows 12 to 17 from the second, rows 18 to 21 from the protocol models, and rows 22 to 24 from recomputing the budgets against the units as built. Rows 25 to 27 were found when the units were integrated and measured. Rows 28 to 34 come from the second review of the plan's changes after the first build, rows 35 to 45 were found while those changes were built and measured, and rows 46 to 49 during timing closure and the release. Rows 50 to 54 come from the third review, of the plan's changes after release 1.0, rows 55 to 70 were found while those changes were built, merged and measured, and rows 71 to 80 by probes of the merged design at f39db1e and while their fixes were merged.
+Rows 1 to 11 come from the first review of the plan, rows 12 to 17 from the second, rows 18 to 21 from the protocol models, and rows 22 to 24 from recomputing the budgets against the units as built. Rows 25 to 27 were found when the units were integrated and measured. Rows 28 to 34 come from the second review of the plan's changes after the first build, rows 35 to 45 were found while those changes were built and measured, and rows 46 to 49 during timing closure and the release. Rows 50 to 54 come from the third review, of the plan's changes after release 1.0, rows 55 to 70 were found while those changes were built, merged and measured, rows 71 to 80 by probes of the merged design at f39db1e and while their fixes were merged, and row 81 by a top-level scenario run on 8a02079.
 
 The status is "passes" where the named make target or testbench scenario passes on the integrated design, "fails" where it fails there, and "open" where no check covers the case yet or its run has not been made on the integrated design. The integrated design is commit 39d3ec4, the merge of the changes after release 1.0, and its statuses come from ``make test`` and the other runs that the test column names at that commit. A result of an earlier commit is given in the test column with that commit. Rows 1 to 49 keep the status of their last run where the row gives none at 39d3ec4. A target named as ``make tb_<scenario>`` is one scenario of ``make sim``. Core-cycle frame rates are read from the output of ``make core-perf``, which itself checks only that each frame matches the model, and board-time rates from ``make rates``.
 
@@ -496,4 +496,10 @@ The status is "passes" where the named make target or testbench scenario passes 
      - moderate
      - The column clamp fills its fields one by one and its result is held in a named wire (commit 6c3c732). ``make golden`` gives the same traces.
      - ``make fourstate``
+     - open
+   * - 81
+     - ``REG_WRITE CONTROL`` with ``channel_a_reset`` set, the write that clears it and a whole load, in one run of host words. Control took the set write and the reset's synchronized status, a few cycles later, as two reset starts, so the load granted between them was cancelled with ``LOAD_ACK`` 0x11 and the slot left invalid. Channel B behaved the same.
+     - serious
+     - A channel reset starts at the write that sets its bit and nowhere else. The status bits only answer ``STATUS`` reads. The parser's cut of a claim follows the bits themselves through its own synchronizer, and a grant crosses to it at least one control cycle behind the write that clears a bit, so it has no second start either.
+     - ``make tb_load_after_short_channel_reset``
      - open

@@ -7,7 +7,7 @@ TB_SCENARIOS = frames fence_after_load core_reset_reads core_reset_mid_packet \
                trace_dump host_stall replay_run
 TB_SCENARIOS += bit_depth_switch
 TB_SCENARIOS += start_after_core_reset core_reset_in_start_wait load_held_channel capture_link_loss_end \
-                capture_burst_records
+                capture_burst_records load_after_short_channel_reset
 TB_SOURCES   = $(RTL_ASIC) tb/models/sdram_model.sv tb/models/usb_fifo_model.sv tb/top/tb_top.sv
 TB_CPP       = tb/top/host_program.cpp
 

@@ -90,7 +90,7 @@ module yav1_control
 
   // synchronize the asynchronous inputs
   logic       divider_sync, ack_sync, timed_out_sync;
-  logic [1:0] chan_reset_sync, chan_reset_last;
+  logic [1:0] chan_reset_sync;
   logic       chan_reset_start, chan_bit_rising;
 
   yav1_sync2 #(.WIDTH(5)) u_sync (
@@ -152,8 +152,6 @@ module yav1_control
   assign clock_stopped = quiet_cycles >= 8'(WATCHDOG_CYCLES);
   assign clock_back    = toggles_seen == 2'd3 && !clock_stopped;
   assign loss_event    = link == L_UP && (clock_stopped || timed_out_sync);
-
-  assign chan_reset_start = (chan_reset_sync & ~chan_reset_last) != 2'b00 || chan_bit_rising;
 
   // decode the request at the queue head
   logic        needs_packet, take, is_write, is_read;
@@ -234,9 +232,11 @@ module yav1_control
   assign claim_granted = begin_result == ACK_GRANTED;
   assign claim_number  = next_load;
 
-  // A channel reset starts at the write that sets its bit, or when the
-  // channel's status rises.
-  assign chan_bit_rising = is_write && req.addr == ADDR_CONTROL && (req.data[2:1] & ~control[2:1]) != 2'b00;
+  // A channel reset starts at the write that sets its bit, and only there.
+  // The channel's status follows the same write some cycles later, so it
+  // starts nothing.
+  assign chan_bit_rising  = is_write && req.addr == ADDR_CONTROL && (req.data[2:1] & ~control[2:1]) != 2'b00;
+  assign chan_reset_start = chan_bit_rising;
 
   // check the slots of a frame start
   logic        start_ok;
@@ -416,7 +416,6 @@ module yav1_control
       load_of            <= '0;
       next_load          <= '0;
       link_timeout       <= LINK_TIMEOUT_RESET;
-      chan_reset_last    <= 2'b11;
       dropped_bursts     <= '0;
       timeout_send       <= 1'b1;
       claim_active       <= 1'b0;
@@ -465,7 +464,6 @@ module yav1_control
       ack_cancel   <= ack_cancel_next;
       ack_dropped  <= ack_dropped_next;
       load_of      <= load_of_next;
-      chan_reset_last <= chan_reset_sync;
       claim_active <= claim_active_next;
 
       // watch the host clock divider

@@ -2,6 +2,7 @@
 
 constexpr uint32_t REG_SLOT_IN_USE = 0x0006;
 constexpr uint32_t STATUS_FRAME_RUNNING = 1u << 1;
+constexpr uint32_t STATUS_RELOAD_NEEDED = 1u << 2;
 constexpr uint32_t STATUS_CHANNEL_A_IN_RESET = 1u << 5;
 constexpr uint32_t STATUS_CORE_READY = 1u << 9;
 constexpr int LOAD_REFUSED_CHANNEL_HELD = 0x04;
@@ -231,6 +232,36 @@ void scenario_load_held_channel()
     host.steps.push_back(send(reg_write_packet(REG_ERROR, ERROR_WRITE_WITHOUT_CLAIM)));
     host.steps.push_back(start_frame(prepared, "frame on the reloaded slot"));
     host.steps.push_back(finish_frame(4'000'000));
+}
+
+// A channel reset that is set and cleared by two writes in one run of host
+// words, with a whole load behind them. The load is granted after the write
+// that started the reset, so nothing may cancel it: it must end with 0x10,
+// the slot valid, and a frame on that slot must match the model, once for
+// each channel.
+void scenario_load_after_short_channel_reset()
+{
+    register_setup();
+    auto prepared = prepare(small_options(host.seed, 128, 64), 0);
+    int slot = load_all_but_first(prepared);
+    std::vector<Burst> bursts = pack_picture(host.slot_pictures[slot], slot);
+    for (int channel = 0; channel < 2; channel++) {
+        std::string name = std::string("channel ") + char('A' + channel) + " set and cleared";
+        uint32_t reset = CONTROL_CHANNEL_A_RESET << channel;
+        std::vector<uint32_t> words = reg_write_packet(REG_CONTROL, CONTROL_TABLES_DONE | reset);
+        for (const auto& packet : {reg_write_packet(REG_CONTROL, CONTROL_TABLES_DONE), load_packets(false, slot, bursts)})
+            words.insert(words.end(), packet.begin(), packet.end());
+        LoadNumber number = new_load();
+        host.steps.push_back(send(words));
+        host.steps.push_back(expect_claim(false, slot, 0x00, number, 200'000, name + ", claim"));
+        host.steps.push_back(expect_end(false, slot, number, 0x10, 20'000'000, name + ", load"));
+        host.steps.push_back(stop_after_failure(name));
+        host.steps.push_back(expect_register(REG_SLOT_VALID, slot_bit(slot), slot_bit(slot), 1'000'000, name + ", slot valid"));
+        host.steps.push_back(expect_register(REG_STATUS, STATUS_RELOAD_NEEDED | (STATUS_CHANNEL_A_IN_RESET << channel), 0,
+                                             1'000'000, name + ", no reload needed, channel out of reset"));
+        host.steps.push_back(start_frame(prepared, name + ", frame on the slot"));
+        host.steps.push_back(finish_frame(4'000'000));
+    }
 }
 
 // testbench probes at the SDRAM pins, the core port and the USB chip

@@ -2038,6 +2038,8 @@ extern "C" int tb_setup(const char* scenario, int seed)
         scenario_core_reset_in_start_wait();
     else if (name == "load_held_channel")
         scenario_load_held_channel();
+    else if (name == "load_after_short_channel_reset")
+        scenario_load_after_short_channel_reset();
     else if (name == "capture_link_loss_end")
         scenario_capture_link_loss_end();
     else if (name == "capture_burst_records")

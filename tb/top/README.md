@@ -161,6 +161,7 @@ For these checks the testbench also counts the `READ` commands at each channel's
 | `load_held_channel` | For channel A and then B, a `LOAD_BEGIN` while `CONTROL.channel_x_reset` is set, with two bursts, `LOAD_END` and the release behind it. Then a granted load whose channel is reset with 16 of its bursts, `LOAD_END` and the release behind the reset write | The held claim is refused with 0x04, its writes set `ERROR.write_without_claim` and no other `LOAD_ACK` follows. The cut load ends with 0x11. In both cases a `REG_READ` behind the release is answered within 50 us and a reload completes with 0x10. The frame on the reloaded slot matches the model |
 | `capture_link_loss_end` | 15 rounds of a 64x64 frame with the capture armed, then a disarm, and `usb_clk` stopped for 4 us at 0 to 6.5 us in steps of 0.5 us after the bridge has read the disarm's last word, and at 5.5 us once more. Each round reconnects with `SYNC` and a `REG_READ` of `ID` | Each stream ends with exactly one closing entry, `END` or `LINK_LOST`, within 100 us of the reconnection, and `ERROR.link_lost` is set |
 | `capture_burst_records` | The capture records 256x128 frames of the model's `alternate-superblocks` stream (seeds 27 and 23) with a host that reads at full rate. The frame of seed 23 then runs three more times with `CONTROL.channel_b_reset` set for 3, 8 and 13 us once 8,000 lane words have arrived and channel B has 8 reads in flight | `ERROR.capture_overflow` stays clear, both streams end with `END`, and each stream holds one `BURST` record per burst at its channel's core port, flagged exactly where a beat had an error. Without a reset the records also equal the `READ` commands at the channel's pins, lane 1's `out_ready` changes at least once and the frame matches the model. With a reset, stream 1 holds one `FLUSH`, its unflagged records are no more than the pins' `READ` commands, a lane whose `EOF` reports no retired read matches the model, and the three flushes together retire at least one read |
+| `load_after_short_channel_reset` | For channel A and then B, in one run of host words: the write that sets `CONTROL.channel_x_reset`, the write that clears it, and `LOAD_BEGIN`, all bursts of one reference slot on both channels and `LOAD_END`, so the claim reaches control while the channel is still going into its reset | The claim is granted with 0x00 and the load ends with 0x10. `SLOT_VALID` has the slot, `STATUS.reload_needed` and the channel's reset status read 0, and a frame on the slot matches the model after each channel's case |
 
 ## FPGA build
 
