@@ -682,7 +682,7 @@ A into ``rd_ret_data`` set to 61 ns fails::
 The netlist of f39db1e lacks the ``keep`` attribute on ``eof_number``, so its
 structural check with the narrowed exception reports the 16 frame number bits
 as unsynchronized. The netlist with the attribute passes the structural
-check, and it has not yet been routed.
+check, and the routed check passes on seed 2 of the release run of d74281c.
 
 Known issues
 ------------
@@ -708,8 +708,11 @@ Known issues
   enable or address a reset can cut in mid-cycle. Behind a FIFO this is
   harmless, because the same reset drops every entry, but elsewhere it is not
   checked.
-* The release route of d21fbc5 has 275 synchronizer bits, more than the 256
-  that the settling times then assumed, so its ``make check-crossings``
-  failed. The routed check with the budget of 512 bits, run afterwards on the
-  same route, passes (least settling 7.43 ns against 4.5 ns, 84 of 317 later
-  stages behind LUTs, 16 word groups with at least 18.36 ns of slack).
+* No release run has passed the whole check. The release route of d21fbc5
+  has 275 synchronizer bits, more than the 256 that the settling times then
+  assumed, and a reset crossing since fixed. In the release run of d74281c
+  the structural check passes, but the committed seed 1 was stopped at the
+  route limit and left no route, so the routed check failed. Run by hand on
+  seed 2 of that release it passes (276 synchronizer bits, least settling
+  7.60 ns against 4.5 ns, 84 of 318 later stages behind LUTs, 16 word groups
+  with at least 18.28 ns of slack).

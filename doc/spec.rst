@@ -1433,13 +1433,13 @@ The design review table lists every fault found in the plan with the test or run
      - Result
    * - ``make test``
      - The CI checks, in four phases, the checks of a phase side by side. The rows below marked CI are among them
-     - 33 of 33 passed at 28492f1 from a clean clone with no HOME (780 s). At 39d3ec4 it gave 25 passed and 6 failed, each since fixed (design review rows 59 to 68)
+     - 34 of 34 passed at d74281c from a clean clone with no HOME (680 s, beside a release run). At 39d3ec4 it gave 25 passed and 6 failed, each since fixed (design review rows 59 to 68)
    * - ``make lint``
      - Verilator lint of the ASIC build
      - Passes at 39d3ec4 (CI)
    * - ``make synth``
      - Synthesis of the FPGA image with ``flow/synth.tcl``
-     - 201 of 208 DP16KD, 40,338 LUT4, 41,164 FF, 96 MULT18X18D at 3b10f5c
+     - 201 of 208 DP16KD, 40,689 LUT4, 41,507 FF, 96 MULT18X18D at d74281c (release run)
    * - ``make lane-test``, ``fetch-test``, ``front-test``, ``obmc-test``, ``trace-test``, ``sdram-test``, ``host-test``, ``estimator-test``, ``capture-test``
      - Unit testbenches
      - Every one passes at 39d3ec4 (CI), for example ``lane-test`` 78 passed and ``fetch-test`` 32
@@ -1468,11 +1468,11 @@ The design review table lists every fault found in the plan with the test or run
      - Lowest rate of the ten target streams against 15 frames/s, and planted result sets with a slow, a missing and a wrong-memory target stream
      - Passes, lowest 16.05 frames/s on ``bound-reference``, and each planted set fails
    * - ``make sim``
-     - Top-level testbench, 21 scenarios (listed below)
-     - 21 passed at 3b10f5c (CI). ``make sim-seeds`` passes 21 of 21 on each of testbench seeds 2, 3 and 1 at 60814c8
+     - Top-level testbench, 27 scenarios (listed below)
+     - 27 passed at d74281c (CI). ``make sim-seeds`` passes 27 of 27 on each of testbench seeds 2, 3 and 1 in the release run of d74281c
    * - ``make sim-fpga``
      - The scenarios of ``make sim`` on the FPGA top, with a slow or fast oscillator
-     - 21 of 21 with each oscillator at 3b10f5c
+     - 27 of 27 with each oscillator in the release run of d74281c
    * - ``make rates``
      - Three 1080p frames of each target and limit stream through the FPGA top in board time, the host at its requirement
      - At ecdf49e and 0daeb01: ``mixed-reference`` 14.51 and ``bound-reference`` 13.43 frames/s miss in board time, every other target stream holds (`Test streams`_)
@@ -1511,10 +1511,10 @@ The design review table lists every fault found in the plan with the test or run
      - Passes at b9521b8, both lanes match the model, no collision. The planted copy fails on lane 0
    * - ``make check-crossings``
      - Crossings in the netlist and in the route of the committed seed
-     - Structural check passes at 39d3ec4 (3,607 crossing bits in 58 groups). No route of 39d3ec4 exists. Seed 1 of the release route of dfc8940 passed (worst Gray pointer bit 1.33 ns against 8.00 ns)
+     - Fails in the release run of d74281c: the structural check passes (3,963 crossing bits in 143 groups, 0 reset crossings), and the routed check has no route of the committed seed 1, which the route limit stopped. Run by hand on seed 2 of that release, the routed check passes (worst Gray pointer bit 1.16 ns against 8.00 ns, least settling 7.60 ns against 4.5 ns)
    * - ``make hold``
      - Hold of every same-clock register pair over a route's SDF, with the routed clock network
-     - Passes on seeds 1 and 4 of the release route of dfc8940 (worst slack 0.143 ns on ``clk_core``). No route of 39d3ec4 exists
+     - Passes on seeds 2, 3 and 4 of the release run of d74281c (worst slack 0.145 ns on ``clk_core``). Seed 1 of that release has no route
    * - ``make hold-planted``, ``make check-crossings-planted``, ``make release-timing-planted``
      - Planted faults in copies of the SDF, the clock routes, the routed figures and the seed logs
      - All pass at 3b10f5c (CI), every planted fault caught
@@ -1523,10 +1523,10 @@ The design review table lists every fault found in the plan with the test or run
      - Passes, the planted reset crossing caught. On the image netlist of f39db1e the structural check fails with 15 reset crossings, and with the reset handshakes of bd605d5 it passes with none
    * - ``make fourstate``
      - Four-state reset run of the ASIC build in Icarus
-     - Passes at 83fb60e, no unknown control bit in 20,545 samples after reset
+     - Passes in the release run of d74281c, no unknown control bit in 20,545 samples after reset
    * - ``make coverage``
      - Line coverage of the unit benches, the core bench and the top-level testbench
-     - Not run at 39d3ec4. The release of dfc8940 measured 93.4% of 4,639 lines against 90%
+     - 96.5% of 4,976 lines against 90% in the release run of d74281c
    * - ``make ooc-paths``
      - The long paths of the image timed out of context with the image's synthesis options
      - Fails at commit 4693d59. Every route that finishes meets its clocks (worst: core 77.04 MHz against 66.7, sdram 136.78 and host 141.22 MHz against 133), but the static placer stalls on seed 1 of the read path harness and seed 2 of the fetch engine (run record "Units and long paths out of context after the merge")
@@ -1534,7 +1534,7 @@ The design review table lists every fault found in the plan with the test or run
      - Each unit at 12 and 10 bits and at release 1.0 with the image's options
      - Every unit within a tenth on the 12-bit change alone at 07b7e48 (`Growth at 12 bits`_). Not run at 39d3ec4
 
-The scenarios of ``make sim`` are ``frames``, ``fence_after_load``, ``core_reset_reads``, ``core_reset_mid_packet``, ``channel_reset_reads_a``, ``channel_reset_reads_b``, ``channel_reset_load``, ``host_clock_stop``, ``load_claim``, ``load_during_frame``, ``back_to_back``, ``trace_dump``, ``host_stall``, ``replay_run``, ``bit_depth_switch``, ``host_pause_load``, ``load_tag_reuse``, ``channel_reset_load_tags``, ``host_restart_mid_burst``, ``load_out_of_range`` and ``abort_load_fences``. You run one of them alone with ``make tb_<scenario>``.
+The scenarios of ``make sim`` are ``frames``, ``fence_after_load``, ``core_reset_reads``, ``core_reset_mid_packet``, ``channel_reset_reads_a``, ``channel_reset_reads_b``, ``channel_reset_load``, ``host_clock_stop``, ``load_claim``, ``load_during_frame``, ``back_to_back``, ``trace_dump``, ``host_stall``, ``replay_run``, ``bit_depth_switch``, ``host_pause_load``, ``load_tag_reuse``, ``channel_reset_load_tags``, ``host_restart_mid_burst``, ``load_out_of_range``, ``abort_load_fences``, ``start_after_core_reset``, ``core_reset_in_start_wait``, ``load_held_channel``, ``capture_link_loss_end``, ``capture_burst_records`` and ``load_after_short_channel_reset``. You run one of them alone with ``make tb_<scenario>``.
 
 The counterexamples of the protocol models call for four testbench cases, and three of them are written.
 

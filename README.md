@@ -13,21 +13,21 @@ make test
 This is what CI runs, through `.ci/run`, which installs the Debian packages it needs, checks that the FPGA tools of the machine image are present and that 8 GB are free for the build folder, and removes the build folder at the end. The checks run in four phases, side by side within a phase, and the run ends with a line `N passed, M failed`:
 
 1. the model library;
-2. lint, synthesis of the whole image, the planted core-rate results, the model's unit tests and planted inputs, every unit testbench with the capture unit's, the core bench against the model (17 short streams, five of them 12-bit, one of 4x4 blocks), the top-level testbench scenarios (26) and the wrong-capture-edge check;
+2. lint, synthesis of the whole image, the planted core-rate results, the model's unit tests and planted inputs, every unit testbench with the capture unit's, the core bench against the model (17 short streams, five of them 12-bit, one of 4x4 blocks), the top-level testbench scenarios (27) and the wrong-capture-edge check;
 3. the pin checks and the generated pin table, the wrapper-equivalence check, the golden block-trace digests, the model-against-RTL read count, packing of the image for the device with `nextpnr --pack-only` and a resource check, the planted faults of `tests/cases/mutants.tsv`, the planted hold cases and the planted rate tables;
 4. the planted crossing, reset-crossing and release-timing cases, the replay checks and one top-level capture replayed in the core bench.
 
 Place, route and the bitstream are release runs, not CI checks.
 
-A whole CI run from a clean clone of commit 167f385, with no HOME set, took 271 s and passed 34 of 34 checks on a 15-core machine.
+A whole CI run from a clean clone of commit d74281c, with no HOME set, passed 34 of 34 checks in 680 s on a 15-core machine, beside a release run. The run of 167f385 on an idle machine took 271 s.
 
 ## Releases
 
 Release 1.0 is commit dfc8940. `make release` ran from a clean checkout of that commit and passed 18 of 18 release checks in 9,736 s. The committed seed 1 (55.99, 112.12 and 101.31 MHz) and seed 4 met every clock and hold, and seeds 2 and 3 stopped at the 150-minute route limit (`runs/2026-12-21-timing-closure.md`). Its committed seed was not fixed before the work: it was moved from 1 to 2 after seed 1 stopped on a trial route (f0789b3), and back to 1 after seeds 1 and 4 met on the trial routes of dfc8940 (94ca0fc). Release 1.0's timing line therefore does not show the bar met on a seed chosen beforehand. The committed seed is now 1, set before the next release's routes, and is not moved for their result.
 
-Since then the design has changed on purpose: 64-bit read return beats, filter units that take only the rows under their vertical taps, sub-8x8 chroma predicted as AV1 predicts it, 12-bit filter and blend lanes with the bit depth in the frame descriptor, 1,024-word output FIFOs with an output-first bridge, the long-path fixes, hold with the routed clock network, block RAM that never depends on a cross-port collision, frame starts accepted behind the end of a core reset, loads refused while a channel is held in reset, a capture that keeps every burst record and one closing entry per stream, and reset handshakes on every crossing element.
+Since then the design has changed on purpose: 64-bit read return beats, filter units that take only the rows under their vertical taps, sub-8x8 chroma predicted as AV1 predicts it, 12-bit filter and blend lanes with the bit depth in the frame descriptor, 1,024-word output FIFOs with an output-first bridge, the long-path fixes, hold with the routed clock network, block RAM that never depends on a cross-port collision, frame starts accepted behind the end of a core reset, loads refused while a channel is held in reset, a capture that keeps every burst record and one closing entry per stream, reset handshakes on every crossing element, and a channel reset that starts only at the write of its bit.
 
-Release 1.1 has not been made. `make release` ran from a clean checkout of d21fbc5 and passed 20 of 22 release checks in 111 minutes (`runs/2026-12-22-release-d21fbc5.md`). All four seeds met every clock and hold. `rates` failed on the two board-time misses, and `check-crossings` on one reset crossing and a settling budget that counted too few synchronizers. The head (85c18d7 and later) fixes the crossing check's two causes, but has not had a release run, and its figures below name their run and commit.
+Release 1.1 has not been made. `make release` ran from a clean checkout of d21fbc5 and passed 20 of 22 release checks in 111 minutes (`runs/2026-12-22-release-d21fbc5.md`). All four seeds met every clock and hold. `rates` failed on the two board-time misses, and `check-crossings` on one reset crossing and a settling budget that counted too few synchronizers. The next commits fix both causes and start a channel reset only at the write of its bit. `make release` from a clean checkout of d74281c passed 17 of 22 checks in 170 minutes (`runs/2026-12-22-release-d74281c.md`): seeds 2, 3 and 4 met every clock and hold, but the committed seed 1 was stopped by the 150-minute route limit with 3,653 arcs left. So `release-timing` failed, and so did `check-crossings`, `io-figures-check` and `release-pack`, which need the committed seed's route, along with `rates` on the known misses. The figures below name their run and commit.
 
 ## Status
 
@@ -35,31 +35,31 @@ Figures name their run and commit. Records of the deciding runs, with report exc
 
 | Target or check | State | Figure | Run and commit |
 |---|---|---|---|
-| Every clock met on the committed seed and one of three others, hold too, all four reported | met | Release run of d21fbc5, committed seed 1 fixed before the routes: all four seeds meet every clock and hold. Seed 1: 63.51, 122.13 and 105.66 MHz (core, SDRAM, host against 50, 100 and 100); seeds 2, 3 and 4: 57.27 to 59.52, 124.86 to 129.33 and 105.49 to 110.67 MHz. The head adds one two-flop stage in the bridge (85c18d7) that has not been routed | `make release` at d21fbc5, `runs/2026-12-22-release-d21fbc5.md` |
-| Hold with the routed clock network | met | worst slack 0.143 ns (core), 0.243 ns (SDRAM) and 0.243 ns (host) over the four seeds of d21fbc5, assumed pip delays marked. USB input hold met with the `usb_clk` network bounded at 0.300 ns (assumed pip figures), 0.19 ns margin | `make release` at d21fbc5, `runs/2026-12-21-hold-clock-network.md` |
-| Every clock crossing listed, synchronized and bounded | not met in a release run | The release's check of d21fbc5 failed on one reset crossing (capture mark into the sent count) and on 275 synchronizer bits against a settling budget of 256. The head fixes both: the structural check passes with 0 reset crossings on the synthesis of 85c18d7, and the routed check with the budget of 512 bits, run by hand on seed 1 of d21fbc5, passes (29 Gray buses, least settling 7.43 ns against 4.5 ns, 16 crossing word groups with at least 18.36 ns of slack). No release run has passed the whole check | `make check-crossings`, `runs/2026-12-22-release-d21fbc5.md` |
+| Every clock met on the committed seed and one of three others, hold too, all four reported | not met at the head | Release run of d74281c, committed seed 1 fixed before the routes: seed 1 stopped at the 150-minute limit with 3,653 arcs left; seeds 2, 3 and 4 meet every clock and hold at 62.97 to 67.18, 118.05 to 122.76 and 110.88 to 112.80 MHz (core, SDRAM, host against 50, 100 and 100). The release run of d21fbc5 met on all four seeds (seed 1: 63.51, 122.13 and 105.66 MHz) | `make release` at d74281c and d21fbc5, `runs/2026-12-22-release-d74281c.md`, `runs/2026-12-22-release-d21fbc5.md` |
+| Hold with the routed clock network | met on the routed seeds | worst slack 0.145 ns (core), 0.273 ns (SDRAM) and 0.183 ns (host) over seeds 2, 3 and 4 of d74281c, whose seed 1 has no route; 0.143 ns over the four seeds of d21fbc5; assumed pip delays marked. USB input hold met with the `usb_clk` network bounded at 0.300 ns (assumed pip figures), 0.19 ns margin | `make release` at d74281c and d21fbc5, `runs/2026-12-21-hold-clock-network.md` |
+| Every clock crossing listed, synchronized and bounded | not met in a release run | In the release run of d74281c the structural check passes with 0 reset crossings (3,963 crossing bits in 143 groups), and the routed check fails because the committed seed left no route. Run by hand on seed 2 of that release, the routed check passes: 276 synchronizer bits, 29 Gray buses with the latest bit at 1.16 ns against 8.00 ns, least settling 7.60 ns against 4.5 ns, 16 crossing word groups with at least 18.28 ns of slack. No release run has passed the whole check | `make check-crossings` in the release run of d74281c and by hand on its seed 2, `runs/2026-12-22-release-d74281c.md` |
 | 15 frames/s on every target stream, by core cycles | met, 6.5% margin | Core bench with the SDRAM channel model and 93 MB/s of writes: lowest target `bound-reference` 16.05 frames/s; `mixed-reference` 16.61, `worst-case` 17.08 (12-bit the same), `all-obmc` 19.73, `worst-inside` 25.60, `worst-clamped` 26.35, `narrow-tile` 26.61, `all-warp` 28.65 | `make core-perf` at ecf1acc (`bound-reference` at 838af64), `make core-rate-target`, `runs/2026-12-21-core-cycle-rates.md` |
-| 15 frames/s on every target stream in board time, through the FPGA top with the host at its requirement | not met | Three 1080p frames each, a reference loaded every frame, host 300 MB/s with a 100 µs pause every millisecond: `worst-case` 16.37 (12-bit 16.37), `all-obmc` 17.73 to 18.78, `all-warp` 19.69, `worst-inside` 21.26, `narrow-tile` 24.24, `worst-clamped` 24.22 meet; `mixed-reference` 14.51 (12-bit 14.51) and `bound-reference` 13.43 miss. Every frame matches the model | `make rates` in the release run of d21fbc5, `runs/2026-12-21-board-time-rates.md` |
+| 15 frames/s on every target stream in board time, through the FPGA top with the host at its requirement | not met | Three 1080p frames each, a reference loaded every frame, host 300 MB/s with a 100 µs pause every millisecond: `worst-case` 16.37 (12-bit 16.37), `all-obmc` 17.73 to 18.78, `all-warp` 19.69, `worst-inside` 21.26, `narrow-tile` 24.24, `worst-clamped` 24.22 meet; `mixed-reference` 14.51 (12-bit 14.51) and `bound-reference` 13.43 miss. Every frame matches the model | `make rates` in the release runs of d21fbc5 and d74281c (same figures to within 0.02), `runs/2026-12-21-board-time-rates.md` |
 | Armed capture rates (not the target) | measured | `worst-inside` armed 16.57 frames/s, 27.0% frozen, 269.9 MB/s of link; `mixed-reference` armed 14.17, 6.0% frozen, 247.4 MB/s | `make rates` at ecdf49e |
 | Limit streams | measured | `adversarial` 9.43 and `half-reference` 10.95 frames/s in board time; `all-4x4` (no target) 13.85 by core cycles | `make rates` at ecdf49e; `make core-perf` at ecf1acc |
 | Read ratio, model against the RTL | equal | every lane's bursts equal in 8 short and 13 one-frame 1080p streams; `worst-case` 2.60, `mixed-reference` 4.17, `bound-reference` 4.83 (the memory budget's bound), `adversarial` 8.86 | `make core-reads`, `core-reads-full` at f27cd5e and bff2799 |
-| Output matches the model | met | 17 core-sim streams in CI; 128 sweep runs and the 13 named 1080p streams through both wrapper sets; 26 top-level scenarios on testbench seeds 2, 3 and 1 | CI; `make core-sweep` at b9521b8; `make core-sweep-full` at bff2799; `make sim-seeds` and `golden-full` in the release run of d21fbc5 |
+| Output matches the model | met | 17 core-sim streams in CI; 128 sweep runs and the 13 named 1080p streams through both wrapper sets; 27 top-level scenarios on testbench seeds 2, 3 and 1 | CI; `make core-sweep` at b9521b8; `make core-sweep-full` at bff2799; `make sim-seeds` and `golden-full` in the release run of d74281c |
 | Sub-8x8 chroma as in AV1 | met | `small-4x4` (mixed references, intra neighbours) matches the model in the core bench; `all-4x4` 7,602,357 core cycles before the lane rows, 13.85 frames/s after | CI `make core-sim`; `runs/2026-12-21-sub8x8-chroma.md` |
 | 12-bit filter and blend lanes, growth within a tenth | met | lane +4.8% LUT4 and +4.5% FF, blender +7.9% and +8.6%, fetch +7.9%, packer +5.7%, no EBR or multiplier added, image +4.6%; 12-bit lane 106.84 and blender 89.77 MHz alone against 66.7 | `make growth-12bit` at 07b7e48, `make ooc` at bccb15b, `runs/2026-12-21-12bit-lanes.md` |
 | Golden block traces, regenerated once and then frozen | met | regenerated at f27cd5e; 23 short and 13 one-frame 1080p digests identical; every later RTL change compared before and after | `make golden`, `make golden-full`, `runs/2026-12-21-golden-regenerated.md` |
-| Scenarios on the FPGA top, slow and fast oscillator | met | 26 of 26 with the board oscillator 100 ppm slow and 26 of 26 with it 100 ppm fast | `make sim-fpga-both` in the release run of d21fbc5 |
+| Scenarios on the FPGA top, slow and fast oscillator | met | 27 of 27 with the board oscillator 100 ppm slow and 27 of 27 with it 100 ppm fast | `make sim-fpga-both` in the release run of d74281c |
 | Units timed alone, a third faster than their clock, with the image's `-nowidelut` | met | lowest margins: trace buffer 69.78, fetch engine 81.77, capture 88.18 MHz against 66.7; bridge 150.90 and channel 146.24 MHz against 133 | `make ooc` at bccb15b, `runs/2026-12-21-ooc-after-merge.md` |
 | Long paths of the image timed alone | not met | 8 of 10 runs meet and every finished run meets its clocks (core ≥ 77.04, SDRAM ≥ 136.78, host ≥ 141.22 MHz); the static placer stalls on read path seed 1 and fetch seed 2 | `make ooc-paths` at 4693d59 |
 | No block RAM read depends on a cross-port collision | met | the netlist check finds no blocks read together but written apart (trace banks waived), and both netlist tests see 0 collisions with an unknown-word model | `make netlist-top` at b9521b8 and 3b10f5c, `make netlist-smoke` at b9521b8 |
 | Smoke test on the synthesized netlist | met | the flat image netlist (FPGA top, PLL, I/O cells) in scenario `netlist_frame` against the USB FIFO and SDRAM models: both lanes match the model with 0 block RAM collisions at 3b10f5c and at b9521b8; the core cut gives 2,891 and 147,684 trace lines identical to the RTL at b9521b8 | `make netlist-top` at 3b10f5c; `make netlist-smoke` at b9521b8, `runs/2026-12-21-netlist-image-collisions.md` |
-| Four-state run with no unknown control output after reset | met | no unknown control bit in 20,545 samples, Icarus | `make fourstate` in the release run of d21fbc5 |
-| Resources | measured | 40,544 LUT4 (48.5%), 41,507 FF, 201 of 208 DP16KD, 96 of 156 MULT18X18D, 166 I/O; placed 55,004 TRELLIS_COMB (65.8%) | `make synth` and seed 1 in the release run of d21fbc5 |
+| Four-state run with no unknown control output after reset | met | no unknown control bit in 20,545 samples, Icarus | `make fourstate` in the release run of d74281c |
+| Resources | measured | 40,689 LUT4 (48.6%), 41,507 FF, 201 of 208 DP16KD, 96 of 156 MULT18X18D, 166 I/O; placed 55,145 TRELLIS_COMB (65.9%) | `make synth` and seed 2 in the release run of d74281c |
 | Pins, I/O standards and banks | met | 166 port bits, LVCMOS33, planned banks | CI `make check-pins` |
 | Packing for the device in CI | met | `--pack-only`, every resource within the device, a planted overuse caught | CI `make pack-ci` |
-| I/O timing budgets, assumed figures marked | met | the committed SDRAM and USB tables match the I/O report of the committed seed of d21fbc5 (`io-figures-check`); they were first extracted from a trial route of 8d9bb58; USB input hold bounded with the clock network | `make release` at d21fbc5, `doc/timing_sdram.rst`, `doc/timing_host.rst` |
-| Line coverage of 90% | met | 96.5% of 4,978 RTL lines | `make coverage` in the release run of d21fbc5 |
+| I/O timing budgets, assumed figures marked | met at d21fbc5, not checked on a committed seed since | the committed SDRAM and USB tables match the I/O report of the committed seed of d21fbc5 (`io-figures-check`), and of seed 2 of d74281c by hand; the release run of d74281c failed the check because its seed 1 has no route; USB input hold bounded with the clock network | `make release` at d21fbc5 and d74281c, `doc/timing_sdram.rst`, `doc/timing_host.rst` |
+| Line coverage of 90% | met | 96.5% of 4,976 RTL lines | `make coverage` in the release run of d74281c |
 | Planted faults caught | met in CI, one subsystem row open | 31 rows in `tests/cases/mutants.tsv`: every row that is not equivalent or a repeat is caught (rows 28 to 31 on the four-beat fill, the bit-depth rounding and the chroma pieces); capture 5 of 5, capture replay 4 of 4, loads 7 of 7, rate tables 10 of 10; the `output_first_inverted` row of `make subsys-faults` hangs instead of being caught (known issues) | CI `make mutants`, `make rates-planted`; `make capture-faults` and `load-faults` at 39d3ec4 |
-| CI within about twenty minutes | met | 780 s from a clean clone, no HOME, 33 of 33 checks | CI dry run of 28492f1 |
+| CI within about twenty minutes | met | 680 s from a clean clone, no HOME, 34 of 34 checks, beside a release run | CI dry run of d74281c |
 
 ## Layout
 
@@ -110,7 +110,7 @@ Figures name their run and commit. Records of the deciding runs, with report exc
 
 Each item is open, with its reason.
 
-- **Release 1.1 has not been made.** The release run of d21fbc5 met every clock and hold on all four seeds but failed `rates` (the misses below) and `check-crossings` (a reset crossing of the capture mark into the sent count, and 275 synchronizer bits against a settling budget of 256). The head fixes both causes (85c18d7, 167f385) and has not been routed or had a release run. The new stage in the bridge and the capture's `u_capture_sent_sync` are bounded on a route only in the small test design.
+- **Release 1.1 has not been made.** In the release run of d74281c the committed seed 1 was stopped by the 150-minute route limit with 3,653 arcs left, after its arcs left had fallen only from 4,583 to 3,653 in the last 10 minutes. So `release-timing`, `check-crossings` (routed part), `io-figures-check` and `release-pack` failed, and `rates` failed on the misses below. Seeds 2, 3 and 4 met every clock and hold, and the routed crossing and I/O checks pass on seed 2 when run by hand. The release run of d21fbc5 met on all four seeds, seed 1 in 36 minutes, and failed `check-crossings` for causes fixed since. The cause of seed 1's slow convergence on this netlist was not found: router1 keeps no congestion map. The committed seed stays 1.
 - **Two target streams miss 15 frames/s in board time.** `mixed-reference` runs at 14.51 frames/s (15.02 by its core cycles) and `bound-reference` at 13.43 (13.83), at both bit depths. With 1,024-word output FIFOs about 34 µs of every 100 µs host pause is frozen, which alone costs `mixed-reference` its target. Both streams also take 10% to 16% more core cycles through the FPGA top than in the core bench with its channel model and writes (`bound-reference` 3.61 M against 3.12 M), which is what sets `bound-reference`. The likely cause is the time that a miss takes through the real channels and crossings, and it has not been traced. A trial build with 2,048-word FIFOs and a trace store of 4,096 events held `mixed-reference` at 15.04 frames/s and left `bound-reference` at 14.73 (at its earlier setting). It is not adopted, because it costs a third of the trace window and the replay scenario's lane stall, and a change of the architecture's FIFO depth is reviewed first.
 - **The core bench's frame rates are optimistic** against the FPGA top for miss-heavy streams, for the reason above, so `make core-rate-target` passing does not show the board-time target.
 - **`make ooc-paths` fails.** Every run that finishes meets its clocks, but nextpnr's static placer stalls on seed 1 of the read path harness and seed 2 of the fetch engine with a block RAM overlap of about 18% to 20% that it never resolves. The blocks were counted, not identified.
