@@ -136,4 +136,8 @@ Each item is open, with its reason.
 - **SDRAM I/O margins are without clock skew.** The read hold margin of 1.27 ns of release 1.0 is the most skew that the forwarded-clock cell and a DQ capture register may have.
 - **Inputs take the default weak pull-down**, and drive and slew are left at 8 mA and slow. The board must pull `board_reset_n` up.
 - **The model has not been compared with another AV1 decoder.** It was written from the AV1 specification and uses the project's own tables.
+- **The reset-crossing report names registers by a vote**: each register is given the instance whose source file most of its nets' names point to, so a name in the report can be that of a neighbouring instance. The count of reset crossings comes from the netlist's connections, not from the names.
+- **The `keep` on the frame number `eof_number` came with 105 more LUT4** (40,443 against 40,338 on the netlist of f39db1e, registers unchanged), and the cause was not traced. It keeps the register's name through synthesis, so that the crossing exception names exactly its 16 bits.
+- **A transfer through `yav1_handshake` takes one more destination cycle** than before the reset handshakes, because each toggle is compared one register behind its synchronizer.
+- **The SDRAM guide's longest access of about 26 cycles**, which bounds how late a refresh can be (0.3 µs), was not derived again after tRC became 7 cycles.
 - **The estimator's input range** is limited to samples within 2,048 of the block centre. A sample outside gives an invalid model, not AV1's result.
