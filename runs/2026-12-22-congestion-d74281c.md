@@ -4,8 +4,8 @@ The release run of d74281c stopped seed 1 at the 150-minute route limit, while s
 
 | Seed | Release route (router1) | Least overused wires (router2) | At the limit |
 |---|---|---|---|
-| 1 | stopped at 150 min, 3,653 arcs left | about 24,100 at iteration 7 | 46,275 at iteration 19 |
-| 3 | routed in 49 min | about 10,100 at iteration 12 | 46,175 at iteration 30 |
+| 1 | stopped at 150 min, 3,653 arcs left | 23,932 at iteration 9 | 46,275 at iteration 19 |
+| 3 | routed in 49 min | 10,072 at iteration 13 | 46,175 at iteration 30 |
 
 Share of the overuse by unit at the last iteration:
 
