@@ -56,4 +56,4 @@ io-figures-check: PASS, the budget tables match build/release/run/hold/seed2/io_
 
 ## What follows
 
-The bar needs the committed seed. It stays 1 and is not moved for this result. The cause of seed 1's slow convergence on this netlist was not found: router1 keeps no congestion map, and the congested combinational enables listed in the README's known issues are the suspects from earlier heatmaps of other seeds. Not run: a route of seed 1 without the limit to its end (the second route above was still routing when this record was written), a new release.
+The bar needs the committed seed. It stays 1 and is not moved for this result. router1 keeps no congestion map. The router2 heatmaps made afterwards (`2026-12-22-congestion-d74281c.md`) show seed 1's placement starting with more than twice the overuse of seed 3's, in the lane and fetch nets of the earlier heatmaps. Not run: a route of seed 1 without the limit to its end (the second route above was still routing when this record was written), a new release.
