@@ -19,7 +19,7 @@ This is what CI runs, through `.ci/run`, which installs the Debian packages it n
 
 Place, route and the bitstream are release runs, not CI checks.
 
-A whole CI run from a clean clone of commit d74281c, with no HOME set, passed 34 of 34 checks in 680 s on a 15-core machine, beside a release run. The run of 167f385 on an idle machine took 271 s.
+A whole CI run from a clean clone of commit 4e7f7f3, with no HOME set, passed 34 of 34 checks in 412 s on a 15-core machine, beside one route. The run of d74281c, the last RTL change, passed 34 of 34 in 680 s beside a release run.
 
 ## Releases
 
@@ -59,7 +59,7 @@ Figures name their run and commit. Records of the deciding runs, with report exc
 | I/O timing budgets, assumed figures marked | met at d21fbc5, not checked on a committed seed since | the committed SDRAM and USB tables match the I/O report of the committed seed of d21fbc5 (`io-figures-check`), and of seed 2 of d74281c by hand; the release run of d74281c failed the check because its seed 1 has no route; USB input hold bounded with the clock network | `make release` at d21fbc5 and d74281c, `doc/timing_sdram.rst`, `doc/timing_host.rst` |
 | Line coverage of 90% | met | 96.5% of 4,976 RTL lines | `make coverage` in the release run of d74281c |
 | Planted faults caught | met in CI, one subsystem row open | 31 rows in `tests/cases/mutants.tsv`: every row that is not equivalent or a repeat is caught (rows 28 to 31 on the four-beat fill, the bit-depth rounding and the chroma pieces); capture 5 of 5, capture replay 4 of 4, loads 7 of 7, rate tables 10 of 10; the `output_first_inverted` row of `make subsys-faults` hangs instead of being caught (known issues) | CI `make mutants`, `make rates-planted`; `make capture-faults` and `load-faults` at 39d3ec4 |
-| CI within about twenty minutes | met | 680 s from a clean clone, no HOME, 34 of 34 checks, beside a release run | CI dry run of d74281c |
+| CI within about twenty minutes | met | 412 s from a clean clone, no HOME, 34 of 34 checks | CI dry run of 4e7f7f3 |
 
 ## Layout
 
