@@ -110,7 +110,7 @@ Figures name their run and commit. Records of the deciding runs, with report exc
 
 Each item is open, with its reason.
 
-- **Release 1.1 has not been made.** In the release run of d74281c the committed seed 1 was stopped by the 150-minute route limit with 3,653 arcs left, after its arcs left had fallen only from 4,583 to 3,653 in the last 10 minutes. So `release-timing`, `check-crossings` (routed part), `io-figures-check` and `release-pack` failed, and `rates` failed on the misses below. Seeds 2, 3 and 4 met every clock and hold, and the routed crossing and I/O checks pass on seed 2 when run by hand. The release run of d21fbc5 met on all four seeds, seed 1 in 36 minutes, and failed `check-crossings` for causes fixed since. router2's heatmaps of the two placements show seed 1 starting with more than twice the overuse of seed 3 (23,932 against 10,072 wires at best), in the lane and fetch nets listed below (`runs/2026-12-22-congestion-d74281c.md`). No change was made for it. The committed seed stays 1.
+- **Release 1.1 has not been made.** In the release run of d74281c the committed seed 1 was stopped by the 150-minute route limit with 3,653 arcs left, after its arcs left had fallen only from 4,583 to 3,653 in the last 10 minutes. So `release-timing`, `check-crossings` (routed part), `io-figures-check` and `release-pack` failed, and `rates` failed on the misses below. Seeds 2, 3 and 4 met every clock and hold, and the routed crossing and I/O checks pass on seed 2 when run by hand. The release run of d21fbc5 met on all four seeds, seed 1 in 36 minutes, and failed `check-crossings` for causes fixed since. router2's heatmaps of the two placements show seed 1 starting with more than twice the overuse of seed 3 (23,932 against 10,072 wires at best), in the lane and fetch nets listed below (`runs/2026-12-22-congestion-d74281c.md`). A route of seed 1 without the limit finished after about 164 minutes and missed the host clock at 96.35 MHz, on the parser's queue-free flag through the bus engine's `rx_pop` and `rx_count` carry chain into `rxf_pad`, so the committed seed misses on timing too. No change was made for either. The committed seed stays 1.
 - **Two target streams miss 15 frames/s in board time.** `mixed-reference` runs at 14.51 frames/s (15.02 by its core cycles) and `bound-reference` at 13.43 (13.83), at both bit depths. With 1,024-word output FIFOs about 34 µs of every 100 µs host pause is frozen, which alone costs `mixed-reference` its target. Both streams also take 10% to 16% more core cycles through the FPGA top than in the core bench with its channel model and writes (`bound-reference` 3.61 M against 3.12 M), which is what sets `bound-reference`. The likely cause is the time that a miss takes through the real channels and crossings, and it has not been traced. A trial build with 2,048-word FIFOs and a trace store of 4,096 events held `mixed-reference` at 15.04 frames/s and left `bound-reference` at 14.73 (at its earlier setting). It is not adopted, because it costs a third of the trace window and the replay scenario's lane stall, and a change of the architecture's FIFO depth is reviewed first.
 - **The core bench's frame rates are optimistic** against the FPGA top for miss-heavy streams, for the reason above, so `make core-rate-target` passing does not show the board-time target.
 - **`make ooc-paths` fails.** Every run that finishes meets its clocks, but nextpnr's static placer stalls on seed 1 of the read path harness and seed 2 of the fetch engine with a block RAM overlap of about 18% to 20% that it never resolves. The blocks were counted, not identified.

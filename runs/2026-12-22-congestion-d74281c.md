@@ -20,4 +20,4 @@ seed 1                                           seed 3
 
 The most congested nets are those of the earlier heatmaps: the constant nets, the lane's `issue_end` decode, each fetch engine's `fill_channel` (fan-out 488), the fetch engines' job load enable and band row selects, and the front end's `more` decode for lane 0's reads. Seed 1's hottest 8x8 regions (x 40 to 71, y 40 to 79) hold 1.7% to 1.9% of the overuse each, seed 3's (x 24 to 55, y 48 to 71) 1.5% to 1.6%.
 
-Reading: seed 1's placement starts router2 with more than twice the overuse of seed 3's, in the same units and nets. No unit or net is new, so the stop is a harder placement of the known congestion in the lanes and fetch engines, not a new fault of the head. Not done: a change to those nets, and a route of seed 1 with router1 to its end.
+Reading: seed 1's placement starts router2 with more than twice the overuse of seed 3's, in the same units and nets. No unit or net is new, so the stop is a harder placement of the known congestion in the lanes and fetch engines, not a new fault of the head. Not done: a change to those nets. A route of seed 1 with router1 to its end is in the record "Release route of d74281c".

@@ -56,4 +56,12 @@ io-figures-check: PASS, the budget tables match build/release/run/hold/seed2/io_
 
 ## What follows
 
-The bar needs the committed seed. It stays 1 and is not moved for this result. router1 keeps no congestion map. The router2 heatmaps made afterwards (`2026-12-22-congestion-d74281c.md`) show seed 1's placement starting with more than twice the overuse of seed 3's, in the lane and fetch nets of the earlier heatmaps. Not run: a route of seed 1 without the limit to its end (the second route above was still routing when this record was written), a new release.
+The bar needs the committed seed. It stays 1 and is not moved for this result. router1 keeps no congestion map. The router2 heatmaps made afterwards (`2026-12-22-congestion-d74281c.md`) show seed 1's placement starting with more than twice the overuse of seed 3's, in the lane and fetch nets of the earlier heatmaps. The second route of seed 1, with the release settings and a 300-minute limit, finished after 8,886 s of router1 (about 164 minutes with placement) and misses the host clock, so the committed seed fails the bar on timing as well as on the limit:
+
+```
+Info: Max frequency for clock             '$glbnet$clk_sdram': 126.37 MHz (PASS at 100.00 MHz)
+ERROR: Max frequency for clock '$glbnet$usb_clk$TRELLIS_IO_IN': 96.35 MHz (FAIL at 100.00 MHz)
+Info: Max frequency for clock              '$glbnet$clk_core': 57.10 MHz (PASS at 50.00 MHz)
+```
+
+Its worst host path (10.38 ns) is the one named in the floorplan: from the parser's queue-free flag (`out_free`) through the burst write and time-out decodes into the bus engine's `rx_pop`, the `rx_count` carry chain and the `rxf_pad` register, seven LUT levels and a carry chain, with 3.38 ns of routing on its first net. Not run: a new release.
