@@ -64,4 +64,4 @@ ERROR: Max frequency for clock '$glbnet$usb_clk$TRELLIS_IO_IN': 96.35 MHz (FAIL 
 Info: Max frequency for clock              '$glbnet$clk_core': 57.10 MHz (PASS at 50.00 MHz)
 ```
 
-Its worst host path (10.38 ns) is the one named in the floorplan: from the parser's queue-free flag (`out_free`) through the burst write and time-out decodes into the bus engine's `rx_pop`, the `rx_count` carry chain and the `rxf_pad` register, seven LUT levels and a carry chain, with 3.38 ns of routing on its first net. Not run: a new release.
+Its worst host path (10.38 ns) runs through the same parser decodes as the one that the floorplan names for d21fbc5: from the parser's queue-free flag (`out_free`) through the burst write and time-out decodes into the bus engine's `rx_pop`, the `rx_count` carry chain and the `rxf_pad` register, eight LUT levels and a carry chain, with 3.38 ns of routing on its first net. Not run: a new release.
