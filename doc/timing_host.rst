@@ -82,7 +82,7 @@ The bridge pins span the whole top side, while the parser, the packet multiplexe
 * ``usb_rxf_n`` and the data bus are registered a second time in the fabric, where a received word is qualified and written into the receive buffer.
 * The direction logic reads two registers, the read wish and the write wish, instead of the flags. Each is loaded every cycle from a pad flag and a buffer count, so a flag passes one LUT before it reaches a fabric register.
 * Device words pass through a two-entry buffer in front of the data pads. Its ready to the packet multiplexer depends only on its own count, so the flags never reach the multiplexer, its choice of source or the reads of the packet FIFOs.
-* Received words reach the parser from a register behind the 16-word receive buffer, so the buffer read is not part of the parser's decode paths.
+* Received words reach the parser from a register behind the 16-word receive buffer, so the buffer read is not part of the parser's decode paths. The buffer is read whenever a skid register beside that register is empty, and the skid register takes the word read while the parser holds the presented one. The parser's ready therefore chooses only which register loads the word, and it never reaches the buffer's read pointer or count.
 
 ``make host-flags`` checks the first three rules on the synthesized bridge (see Verification).
 

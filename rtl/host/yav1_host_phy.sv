@@ -116,9 +116,15 @@ module yav1_host_phy #(
   logic [31:0] rx_mem [RX_DEPTH];
   logic [3:0]  rx_wptr, rx_rptr;
   logic [4:0]  rx_count;
+  logic [31:0] rx_skid;
+  logic        rx_skid_valid, rx_advance;
 
-  assign rx_pop        = rx_count != 0 && (!rx_valid || rx_ready);
+  // The buffer is read from registers only: a word leaves it whenever the
+  // skid register is empty. The parser's ready chooses only where that word
+  // goes, so it reaches load enables and not the buffer count.
+  assign rx_pop        = rx_count != 0 && !rx_skid_valid;
   assign rx_count_next = rx_count + 5'(word_in) - 5'(rx_pop);
+  assign rx_advance    = !rx_valid || rx_ready;
 
   always_ff @(posedge clk)
     if (word_in)
@@ -138,16 +144,28 @@ module yav1_host_phy #(
     end
 
   // Present the oldest word from a register, to keep the buffer read out of
-  // the parser's decode paths.
+  // the parser's decode paths. A word read while the parser holds the one
+  // presented waits in the skid register and is presented next.
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      rx_valid <= 1'b0;
-    else if (!rx_valid || rx_ready)
-      rx_valid <= rx_count != 0;
+    if (!rst_n) begin
+      rx_valid      <= 1'b0;
+      rx_skid_valid <= 1'b0;
+    end else if (rx_advance) begin
+      rx_valid      <= rx_skid_valid || rx_pop;
+      rx_skid_valid <= 1'b0;
+    end else if (rx_pop) begin
+      rx_skid_valid <= 1'b1;
+    end
 
   always_ff @(posedge clk)
-    if (rx_pop)
-      rx_data <= rx_mem[rx_rptr];
+    if (rx_advance) begin
+      if (rx_skid_valid)
+        rx_data <= rx_skid;
+      else if (rx_pop)
+        rx_data <= rx_mem[rx_rptr];
+    end else if (rx_pop) begin
+      rx_skid <= rx_mem[rx_rptr];
+    end
 
   // Hold device words in a two-entry buffer next to the pads. Its ready is
   // a register of its own, so the chip flags reach only the strobes and the
