@@ -80,9 +80,10 @@ check-pins-planted: $(BUILD)/synth/yav1.json
 # place and route, release settings: timing must be met. The same run writes
 # the SDF and the routed design for the hold check and the routed crossing figures.
 # Stop a route that has not converged by the limit, which is well above the
-# longest finished route of the release netlist (117 minutes with placement).
-# route.status keeps nextpnr's exit status, 124 when the limit stopped it.
-PNR_TIMEOUT ?= 150m
+# longest finished route of a release netlist (seed 1 of d74281c, about 164
+# minutes with placement). route.status keeps nextpnr's exit status, 124 when
+# the limit stopped it.
+PNR_TIMEOUT ?= 240m
 
 $(BUILD)/pnr/seed$(PNR_SEED)/inputs.sha: FORCE
 	@scripts/stamp.sh $@ $(BUILD)/synth/yav1.json $(LPF) flow/crossings_route.py

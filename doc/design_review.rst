@@ -302,7 +302,7 @@ The status is "passes" where the named make target or testbench scenario passes 
    * - 48
      - Router1 did not finish seed 1 of the netlist of 0a87710 in two release runs (28,655 arcs left after 71 minutes of routing in the second), so a release could wait without end.
      - minor
-     - Every release route stops at 150 minutes and counts as a miss with that reason.
+     - Every release route stops at 240 minutes and counts as a miss with that reason. The limit is well above the longest route that finished (about 164 minutes).
      - ``make pnr PNR_TIMEOUT=20s`` (stops and fails), ``make release`` at dfc8940 (seeds 2 and 3 stopped)
      - passes
    * - 49

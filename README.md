@@ -99,7 +99,7 @@ Figures name their run and commit. Records of the deciding runs, with report exc
 | `make load-faults`, `make capture-faults`, `make subsys-faults`, `make mutants` | Planted faults in copies of the design, each caught by its check |
 | `make fifo-equiv`, `make deep-fifo-equiv`, `make tx-equiv`, `make capture-equiv` | Equivalence proofs of the timing rewrites against their reference RTL, each with planted copies |
 | `make synth`, `make pack-ci`, `make check-pins` | Synthesis, packing for the device with a resource check, pin check |
-| `make pnr SEED=n`, `make pnr-diag`, `make pnr-congestion SEED=n` | Place and route with release settings (timing must be met, SDF, routed design and crossing figures written, `route.status` kept, stopped at 150 minutes), a diagnostic route that keeps going, and router2 heatmaps with a report of where the overuse lies. Without `SEED` the committed seed (`COMMITTED_SEED`, 1) is routed |
+| `make pnr SEED=n`, `make pnr-diag`, `make pnr-congestion SEED=n` | Place and route with release settings (timing must be met, SDF, routed design and crossing figures written, `route.status` kept, stopped at 240 minutes), a diagnostic route that keeps going, and router2 heatmaps with a report of where the overuse lies. Without `SEED` the committed seed (`COMMITTED_SEED`, 1) is routed |
 | `make hold SEED=n`, `make check-crossings`, `make io-figures` | Hold over the SDF with the routed clock network, routed crossing bounds, I/O figures for the budgets |
 | `make ooc-paths`, `make ooc-options-check` | The image's long paths timed out of context with the image's synthesis options, and the check that every out-of-context target uses them |
 | `make netlist-top`, `make netlist-smoke`, `make fourstate`, `make coverage` | The flat image netlist in a top-level scenario, a core cut through the core bench, both with an unknown word on a block RAM collision; the Icarus four-state run; line coverage |
