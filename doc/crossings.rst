@@ -682,7 +682,8 @@ A into ``rd_ret_data`` set to 61 ns fails::
 The netlist of f39db1e lacks the ``keep`` attribute on ``eof_number``, so its
 structural check with the narrowed exception reports the 16 frame number bits
 as unsynchronized. The netlist with the attribute passes the structural
-check, and the routed check passes on seed 2 of the release run of d74281c.
+check, and the routed check passes on the committed seed 1 of the release run
+of 4d34505.
 
 Known issues
 ------------
@@ -690,7 +691,7 @@ Known issues
 * The settling times rest on an assumed resolution time constant and window
   of the ECP5 flip-flop, because neither is published. A constant twice the
   assumed one would need 8.9 ns at a 100 MHz destination, and the least
-  settling time on seed 1 of the release route of d21fbc5 is 7.43 ns.
+  settling time on seed 1 of the release route of 4d34505 is 7.60 ns.
 * The routed delays are those of nextpnr's model, which gives the global clock
   network no delay. The difference between the clock trees of two unrelated
   clocks is left to the 2.0 ns pointer margin.
@@ -708,11 +709,3 @@ Known issues
   enable or address a reset can cut in mid-cycle. Behind a FIFO this is
   harmless, because the same reset drops every entry, but elsewhere it is not
   checked.
-* No release run has passed the whole check. The release route of d21fbc5
-  has 275 synchronizer bits, more than the 256 that the settling times then
-  assumed, and a reset crossing since fixed. In the release run of d74281c
-  the structural check passes, but the committed seed 1 was stopped at the
-  route limit and left no route, so the routed check failed. Run by hand on
-  seed 2 of that release it passes (276 synchronizer bits, least settling
-  7.60 ns against 4.5 ns, 84 of 318 later stages behind LUTs, 16 word groups
-  with at least 18.28 ns of slack).

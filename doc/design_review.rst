@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through it an
 
 Rows 1 to 11 come from the first review of the plan, rows 12 to 17 from the second, rows 18 to 21 from the protocol models, and rows 22 to 24 from recomputing the budgets against the units as built. Rows 25 to 27 were found when the units were integrated and measured. Rows 28 to 34 come from the second review of the plan's changes after the first build, rows 35 to 45 were found while those changes were built and measured, and rows 46 to 49 during timing closure and the release. Rows 50 to 54 come from the third review, of the plan's changes after release 1.0, rows 55 to 70 were found while those changes were built, merged and measured, rows 71 to 80 by probes of the merged design at f39db1e and while their fixes were merged, and row 81 by a top-level scenario run on 8a02079.
 
-The status is "passes" where the named make target or testbench scenario passes on the integrated design, "fails" where it fails there, and "open" where no check covers the case yet or its run has not been made on the integrated design. The integrated design is commit 39d3ec4, the merge of the changes after release 1.0, and its statuses come from ``make test`` and the other runs that the test column names at that commit. A result of an earlier commit is given in the test column with that commit. Rows 1 to 49 keep the status of their last run where the row gives none at 39d3ec4. Rows 71 to 81 take their status from the release run of d74281c and its CI run (run record "Release route of d74281c"). A target named as ``make tb_<scenario>`` is one scenario of ``make sim``. Core-cycle frame rates are read from the output of ``make core-perf``, which itself checks only that each frame matches the model, and board-time rates from ``make rates``.
+The status is "passes" where the named make target or testbench scenario passes on the integrated design, "fails" where it fails there, and "open" where no check covers the case yet or its run has not been made on the integrated design. The integrated design is commit 39d3ec4, the merge of the changes after release 1.0, and its statuses come from ``make test`` and the other runs that the test column names at that commit. A result of an earlier commit is given in the test column with that commit. Rows 1 to 49 keep the status of their last run where the row gives none at 39d3ec4. Rows 71 to 81 take their status from the release run of 4d34505 and the CI run of 48ceadb (run record "Release route of 4d34505"). A target named as ``make tb_<scenario>`` is one scenario of ``make sim``. Core-cycle frame rates are read from the output of ``make core-perf``, which itself checks only that each frame matches the model, and board-time rates from ``make rates``.
 
 .. list-table::
    :header-rows: 1
@@ -442,64 +442,64 @@ The status is "passes" where the named make target or testbench scenario passes 
      - serious
      - A start is accepted whenever ``CONTROL.core_reset`` is clear, no frame runs and no ``ABORT`` is pending. The start toggle goes out in the idle state with ``core_ready``, and a start held through the sequence is kept (commits 2222e5d and 888af18). A start while the bit is set is rejected.
      - ``make tb_start_after_core_reset``, ``make host-test``
-     - passes at d74281c (``make sim-seeds`` and ``make sim-fpga-both`` in its release run, ``host-test`` in CI)
+     - passes at 4d34505 (``make sim-seeds`` and ``make sim-fpga-both`` in its release run, ``host-test`` in CI)
    * - 72
      - A ``LOAD_BEGIN`` granted while ``CONTROL.channel_a_reset`` is set, then ``MEM_WRITE`` to that channel and the write that clears the bit. The parser holds the burst's address entry until the closed write queue is ready, and the release waits behind it, so the link stops for good with no time-out.
      - critical
      - ``LOAD_BEGIN`` is refused with ``LOAD_ACK`` 0x04 while either channel reset bit is set. The parser takes both bits through a synchronizer and drops a held channel's entries and fences, and a load that a channel reset cancels has its later bursts dropped on both channels (commit 77d03fe).
      - ``make tb_load_held_channel``
-     - passes at d74281c (``make sim-seeds`` and ``make sim-fpga-both`` in its release run)
+     - passes at 4d34505 (``make sim-seeds`` and ``make sim-fpga-both`` in its release run)
    * - 73
      - A captured frame whose superblocks alternate between one 64x64 OBMC or warped block and many small blocks that miss the tile cache. A burst completes while the capture's single finished-burst slot still waits for the serializer, which is writing a ``READY`` record and a stamped burst, and the burst record is lost with ``ERROR.capture_overflow`` (4,940 records for 4,941 reads). A channel flush loses one the same way.
      - serious
      - Each stream keeps 17 finished bursts, against at most 7 that can be waiting in the worst case derived in the capture's unit guide (commit 41cf495).
      - ``make tb_capture_burst_records``, ``make capture-test``
-     - passes at d74281c (``make sim-seeds`` and ``make sim-fpga-both`` in its release run, ``capture-test`` in CI)
+     - passes at 4d34505 (``make sim-seeds`` and ``make sim-fpga-both`` in its release run, ``capture-test`` in CI)
    * - 74
      - A ``CONTROL.core_reset`` pulse of 1, 5 or 20 µs while an accepted start waits for ``core_ready``. Control acts on the bit's level only once the start has gone out, so the pulse is lost and the frame runs to normal ``EOF`` packets.
      - moderate
      - The bit is latched while a start waits, as ``ABORT`` and link loss are, and takes effect once the frame has started (commit d8adf1d).
      - ``make tb_core_reset_in_start_wait``
-     - passes at d74281c (``make sim-seeds`` and ``make sim-fpga-both`` in its release run)
+     - passes at 4d34505 (``make sim-seeds`` and ``make sim-fpga-both`` in its release run)
    * - 75
      - The capture's ``END`` entries have left its queue and wait in the bridge's capture FIFO when ``usb_clk`` stops long enough for a link loss. The capture is idle and empty, so no ``LINK_LOST`` is queued and the stream gets no closing entry.
      - moderate
      - A closing entry counts as sent only when the USB chip has taken its word. The bridge returns that count through a Gray synchronizer (``u_capture_sent_sync``), and after a link loss the capture queues ``LINK_LOST`` for each stream whose closing entry never reached the chip (commit 33f0b25).
      - ``make tb_capture_link_loss_end``, ``make capture-test``
-     - passes at d74281c (``make sim-seeds`` and ``make sim-fpga-both`` in its release run, ``capture-test`` in CI)
+     - passes at 4d34505 (``make sim-seeds`` and ``make sim-fpga-both`` in its release run, ``capture-test`` in CI)
    * - 76
      - A core reset while a lane's ``PRED`` packet is on the link. The lane FIFO's read-side valid, a ``usb_clk`` register, was cleared by an asynchronous reset at any phase of ``usb_clk`` and decoded by two groups of transmitter registers that the core reset does not clear, so a word could be sent without being counted, or counted without being sent. The same held for a write queue's ready decoded by the parser, and the reset-crossing rule found 15 such cases in the netlist of f39db1e.
      - critical
      - Each side of every FIFO and handshake takes the other side's reset through ``yav1_reset_handshake``, two flops on its own clock, and leaves reset only after the other side has been seen held (commits 77d03fe, 0cf2a71 and bd605d5).
      - ``make check-crossings`` (reset-crossing rule), ``make check-resets-planted`` (CI), ``make host-xcheck``
-     - passes at d74281c (structural check in its release run, 0 reset crossings; ``check-resets-planted`` in CI; ``host-xcheck`` 2 of 2)
+     - passes at 4d34505 (structural check in its release run, 0 reset crossings; ``check-resets-planted`` in CI; ``host-xcheck`` 2 of 2)
    * - 77
      - The routed crossing check bounded only the first synchronizer stages and the Gray pointers. The words that cross beside them (FIFO storage reads, handshake words, the frame number) were never bounded, and the frame-number exception covered every bridge register.
      - serious
      - ``routed_crossings.py`` bounds every stored or held word against the time its pointer or toggle takes through its synchronizer, and the exception names ``eof_number`` only (commits 8453bd4 and f8d00ab).
      - ``make check-crossings`` (release), ``make check-crossings-planted`` (CI)
-     - fails in the release run of d74281c, because the committed seed 1 left no route. Run by hand on seed 2 of that release it passes (29 Gray buses, least settling 7.60 ns against 4.5 ns, 16 word groups with at least 18.28 ns of slack)
+     - passes in the release run of 4d34505 on the committed seed 1 (29 Gray buses, least settling 7.60 ns against 4.5 ns, 16 word groups with at least 18.12 ns of slack)
    * - 78
      - The I/O timing budgets took their figures from seed 1 of a trial route of 8d9bb58, which missed ``usb_clk`` at 85.70 MHz, and no release step compared them with the release route.
      - moderate
      - ``make release`` runs ``make io-figures-check`` on the committed seed's route, and the budgets name the route their figures come from (commit 8f4d029).
      - ``make release``, ``make io-figures-check``
-     - fails in the release run of d74281c, because the committed seed 1 left no route. Run by hand on seed 2 of that release the tables match
+     - passes in the release run of 4d34505: the tables match its committed seed 1
    * - 79
      - The committed seed of release 1.0 was moved to 2 after seed 1 stopped on a trial route, and back to 1 after seeds 1 and 4 met on the trial routes of dfc8940, so the release's timing line did not show the bar on a seed fixed before the routes.
      - moderate
      - The committed seed stays 1, set before the next release's routes, and the README states release 1.0's history (commit 8f4d029).
      - ``make release``
-     - fails: the committed seed 1 stayed fixed and was stopped at the route limit in the release run of d74281c
+     - passes in the release run of 4d34505: the committed seed 1, fixed before the routes, meets every clock and hold, and so do seeds 2, 3 and 4. The route limit was raised from 150 to 240 minutes after seed 1 of d74281c had been seen to need about 164, and seed 1 of 4d34505 finished after 146
    * - 80
      - At 4693d59 the fetch engine takes a field of a function's structure result and fills the structure with named assignment patterns, which Icarus does not parse, so ``make fourstate`` failed from then on.
      - moderate
      - The column clamp fills its fields one by one and its result is held in a named wire (commit 6c3c732). ``make golden`` gives the same traces.
      - ``make fourstate``
-     - passes at d74281c (release run)
+     - passes at 4d34505 (release run)
    * - 81
      - ``REG_WRITE CONTROL`` with ``channel_a_reset`` set, the write that clears it and a whole load, in one run of host words. Control took the set write and the reset's synchronized status, a few cycles later, as two reset starts, so the load granted between them was cancelled with ``LOAD_ACK`` 0x11 and the slot left invalid. Channel B behaved the same.
      - serious
      - A channel reset starts at the write that sets its bit and nowhere else. The status bits only answer ``STATUS`` reads. The parser's cut of a claim follows the bits themselves through its own synchronizer, and a grant crosses to it at least one control cycle behind the write that clears a bit, so it has no second start either.
      - ``make tb_load_after_short_channel_reset``
-     - passes at d74281c (``make sim-seeds`` on three seeds and ``make sim-fpga-both`` in its release run)
+     - passes at 4d34505 (``make sim-seeds`` on three seeds and ``make sim-fpga-both`` in its release run)

@@ -74,7 +74,7 @@ Where the units sit
      - As channel A, on the right I/O cells
    * - Host bridge (bus engine, parser, packet multiplexer, FIFO host sides)
      - Top edge, around the middle
-     - Its 46 registered pins span the top edge, and ``usb_clk`` is the clock with the least margin (105.66 MHz against 100 MHz on seed 1 of the release route of d21fbc5, with a worst path from the parser's burst write flag into its queue-free decode)
+     - Its 46 registered pins span the top edge, and ``usb_clk`` is the clock with the least margin (107.22 MHz against 100 MHz on seed 1 of the release route of 4d34505, with a worst path in lane 1's output FIFO, from the synchronized write pointer through its Gray decode into the read address)
    * - Control domain
      - Near the bridge
      - The three register FIFOs join it to the bridge, and its paths are timed at the core period of 20 ns
@@ -93,7 +93,7 @@ The first full place and route (run record "First full place and route", commit 
 Placement of the release route
 -------------------------------
 
-The release route of commit d21fbc5 (run record "Release route of d21fbc5", seed 1, the committed seed) has no placement constraint, and its placement follows the intended positions. The picture ``runs/2026-12-22-release-d21fbc5-seed1.png`` shows one square per tile with a placed cell. The release route of release 1.0 (commit dfc8940) is kept in ``runs/2026-12-21-release-dfc8940-seed1.png`` for comparison. Its blenders sat to the right of the centre, and in the present route they sit in the upper left, above filter lane 0.
+The release route of commit 4d34505 (run record "Release route of 4d34505", seed 1, the committed seed) has no placement constraint. Its placement follows the intended positions except for the control domain. The picture ``runs/2026-12-22-release-4d34505-seed1.png`` shows one square per tile with a placed cell. The routes of d21fbc5 (``runs/2026-12-22-release-d21fbc5-seed1.png``) and of release 1.0 (``runs/2026-12-21-release-dfc8940-seed1.png``) are kept for comparison. In the route of d21fbc5, one blender sat in the upper right beside the capture unit. In release 1.0 the blenders sat to the right of the centre. In the present route both blenders sit in the upper left. The positions below are the middle 80% of each unit's cells, read from the routed design.
 
 .. list-table::
    :header-rows: 1
@@ -106,22 +106,22 @@ The release route of commit d21fbc5 (run record "Release route of d21fbc5", seed
      - Along the left and right edges, beside their pins
    * - Grey, red, dark grey
      - Host bridge, capture unit, control domain
-     - Along the top edge, the bridge and control in the middle and the capture unit at the right
+     - The bridge along the top edge right of the middle, and the capture unit in the top right corner. The control domain is spread widely, with most of it at the left side at mid-height, away from the bridge. Its paths are timed at the 20 ns core period
    * - Green, dark green
      - Filter lanes 0 and 1
-     - The left half, from the second EBR row down
+     - The left half below the blenders, lane 1 above lane 0
    * - Light and dark blue
      - Fetch engines with their tile caches
-     - The centre, across all four EBR rows
+     - The centre, lane 1's above lane 0's
    * - Browns
      - OBMC blenders
-     - The upper left, and the upper right beside the capture unit
+     - Both in the upper left, lane 1's at the top edge
    * - Orange, red-orange
      - Front end, estimator
-     - The right half below the channel B pins, down to the bottom edge
+     - The front end across the lower half right of the lanes, and the estimator in the lower right corner
    * - Lilac, pink, purple
      - Trace buffer and packers
-     - The top, between the blenders and the capture unit
+     - The top, the packers between the blenders and the bridge, and the trace buffer among the bridge's cells
 
 Placement regions
 -----------------

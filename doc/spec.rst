@@ -1433,13 +1433,13 @@ The design review table lists every fault found in the plan with the test or run
      - Result
    * - ``make test``
      - The CI checks, in four phases, the checks of a phase side by side. The rows below marked CI are among them
-     - 34 of 34 passed at d74281c from a clean clone with no HOME (680 s, beside a release run). At 39d3ec4 it gave 25 passed and 6 failed, each since fixed (design review rows 59 to 68)
+     - 34 of 34 passed at 48ceadb from a clean clone with no HOME (642 s, beside a release run). At 39d3ec4 it gave 25 passed and 6 failed, each since fixed (design review rows 59 to 68)
    * - ``make lint``
      - Verilator lint of the ASIC build
      - Passes at 39d3ec4 (CI)
    * - ``make synth``
      - Synthesis of the FPGA image with ``flow/synth.tcl``
-     - 201 of 208 DP16KD, 40,689 LUT4, 41,507 FF, 96 MULT18X18D at d74281c (release run)
+     - 201 of 208 DP16KD, 40,650 LUT4, 41,540 FF, 96 MULT18X18D at 4d34505 (release run)
    * - ``make lane-test``, ``fetch-test``, ``front-test``, ``obmc-test``, ``trace-test``, ``sdram-test``, ``host-test``, ``estimator-test``, ``capture-test``
      - Unit testbenches
      - Every one passes at 39d3ec4 (CI), for example ``lane-test`` 78 passed and ``fetch-test`` 32
@@ -1469,13 +1469,13 @@ The design review table lists every fault found in the plan with the test or run
      - Passes, lowest 16.05 frames/s on ``bound-reference``, and each planted set fails
    * - ``make sim``
      - Top-level testbench, 27 scenarios (listed below)
-     - 27 passed at d74281c (CI). ``make sim-seeds`` passes 27 of 27 on each of testbench seeds 2, 3 and 1 in the release run of d74281c
+     - 27 passed at 48ceadb (CI). ``make sim-seeds`` passes 27 of 27 on each of testbench seeds 2, 3 and 1 in the release run of 4d34505
    * - ``make sim-fpga``
      - The scenarios of ``make sim`` on the FPGA top, with a slow or fast oscillator
-     - 27 of 27 with each oscillator in the release run of d74281c
+     - 27 of 27 with each oscillator in the release run of 4d34505
    * - ``make rates``
      - Three 1080p frames of each target and limit stream through the FPGA top in board time, the host at its requirement
-     - At ecdf49e and 0daeb01: ``mixed-reference`` 14.51 and ``bound-reference`` 13.43 frames/s miss in board time, every other target stream holds (`Test streams`_)
+     - At ecdf49e and 0daeb01: ``mixed-reference`` 14.51 and ``bound-reference`` 13.43 frames/s miss in board time, every other target stream holds (`Test streams`_). The release run of 4d34505 gives 14.51 and 13.42, and every other target stream holds
    * - ``make rates-planted``
      - The rate table on ten planted run folders (a crash, a time-out, a lost, unparsed or repeated line, a frame that differs, no model figures, an armed run with no capture words, a missing run, a wrong clock)
      - Passes, every plant fails the table
@@ -1511,10 +1511,10 @@ The design review table lists every fault found in the plan with the test or run
      - Passes at b9521b8, both lanes match the model, no collision. The planted copy fails on lane 0
    * - ``make check-crossings``
      - Crossings in the netlist and in the route of the committed seed
-     - Fails in the release run of d74281c: the structural check passes (3,963 crossing bits in 143 groups, 0 reset crossings), and the routed check has no route of the committed seed 1, which the route limit stopped. Run by hand on seed 2 of that release, the routed check passes (worst Gray pointer bit 1.16 ns against 8.00 ns, least settling 7.60 ns against 4.5 ns)
+     - Passes in the release run of 4d34505: the structural check (3,963 crossing bits in 143 groups, 0 reset crossings) and the routed check on the committed seed 1 (worst Gray pointer bit 1.16 ns against 8.00 ns, least settling 7.60 ns against 4.5 ns, 16 word groups with at least 18.12 ns of slack)
    * - ``make hold``
      - Hold of every same-clock register pair over a route's SDF, with the routed clock network
-     - Passes on seeds 2, 3 and 4 of the release run of d74281c (worst slack 0.145 ns on ``clk_core``). Seed 1 of that release has no route
+     - Passes on all four seeds of the release run of 4d34505 (worst slack 0.143 ns on ``clk_core``, seed 3; 0.147 ns on the committed seed 1)
    * - ``make hold-planted``, ``make check-crossings-planted``, ``make release-timing-planted``
      - Planted faults in copies of the SDF, the clock routes, the routed figures and the seed logs
      - All pass at 3b10f5c (CI), every planted fault caught
@@ -1523,10 +1523,10 @@ The design review table lists every fault found in the plan with the test or run
      - Passes, the planted reset crossing caught. On the image netlist of f39db1e the structural check fails with 15 reset crossings, and with the reset handshakes of bd605d5 it passes with none
    * - ``make fourstate``
      - Four-state reset run of the ASIC build in Icarus
-     - Passes in the release run of d74281c, no unknown control bit in 20,545 samples after reset
+     - Passes in the release run of 4d34505, no unknown control bit in 20,545 samples after reset
    * - ``make coverage``
      - Line coverage of the unit benches, the core bench and the top-level testbench
-     - 96.5% of 4,976 lines against 90% in the release run of d74281c
+     - 96.5% of 4,985 lines against 90% in the release run of 4d34505
    * - ``make ooc-paths``
      - The long paths of the image timed out of context with the image's synthesis options
      - Fails at commit 4693d59. Every route that finishes meets its clocks (worst: core 77.04 MHz against 66.7, sdram 136.78 and host 141.22 MHz against 133), but the static placer stalls on seed 1 of the read path harness and seed 2 of the fetch engine (run record "Units and long paths out of context after the merge")

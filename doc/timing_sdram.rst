@@ -145,7 +145,7 @@ The SDRAM clock is forwarded inverted through an ODDRX1F (D0 low, D1 high), so t
 Routed and database figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures come from seed 1 of a trial route of commit 8d9bb58 with the release settings, which missed ``usb_clk`` at 85.70 MHz, so they are not yet the figures of a release route. ``make release`` runs ``make io-figures-check`` on the committed seed's route and fails when the tables differ from it. ``make hold`` reads the SDF that nextpnr writes and lists every I/O register with its clock arrival and its route to or from the pad. ``make io-figures`` groups these by signal and sets the I/O logic and LVCMOS33 pad figures of the Trellis speed-8 database, which nextpnr uses, beside them. The I/O cells are placed at fixed pins, so a later route of the same constraint file is expected to give the same table. You can compare the table with the report of another route with ``make io-figures-check``.
+The figures were extracted from seed 1 of a trial route of commit 8d9bb58 with the release settings. In the release run of 4d34505 they are identical to those of its committed seed 1 (``make io-figures-check``), so they are the figures of that release route. ``make release`` runs ``make io-figures-check`` on the committed seed's route and fails when the tables differ from it. ``make hold`` reads the SDF that nextpnr writes and lists every I/O register with its clock arrival and its route to or from the pad. ``make io-figures`` groups these by signal and sets the I/O logic and LVCMOS33 pad figures of the Trellis speed-8 database, which nextpnr uses, beside them. The I/O cells are placed at fixed pins, so a later route of the same constraint file is expected to give the same table. You can compare the table with the report of another route with ``make io-figures-check``.
 
 .. include:: timing_sdram_routed.inc
 
