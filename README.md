@@ -19,7 +19,7 @@ This is what CI runs, through `.ci/run`, which installs the Debian packages it n
 
 Place, route and the bitstream are release runs, not CI checks.
 
-A whole CI run from a clean clone of commit 48ceadb, the last RTL change, with no HOME set, passed 34 of 34 checks in 642 s on a 15-core machine, beside a release run.
+A whole CI run from a clean clone of commit cd966c6, with no HOME set, passed 34 of 34 checks in 357 s on an otherwise idle 15-core machine. The run of 48ceadb, the last RTL change, passed 34 of 34 in 642 s beside a release run.
 
 ## Releases
 
@@ -59,7 +59,7 @@ Figures name their run and commit. Records of the deciding runs, with report exc
 | I/O timing budgets, assumed figures marked | met | the committed SDRAM and USB tables are identical to those extracted from the I/O report of the committed seed 1 (`io-figures-check`); USB input hold bounded with the clock network | `make release` at 4d34505, `doc/timing_sdram.rst`, `doc/timing_host.rst` |
 | Line coverage of 90% | met | 96.5% of 4,985 RTL lines | `make coverage` in the release run of 4d34505 |
 | Planted faults caught | met in CI, three subsystem rows open | 31 rows in `tests/cases/mutants.tsv`: every row that is not equivalent or a repeat is caught (rows 28 to 31 on the four-beat fill, the bit-depth rounding and the chroma pieces); capture 5 of 5, capture replay 4 of 4, loads 7 of 7, rate tables 10 of 10; `make subsys-faults` catches 12 of 15, with `output_first_inverted`, `post_short` and `drop_block_ends` missed (known issues) | CI `make mutants`, `make rates-planted`; `make capture-faults` and `load-faults` at 39d3ec4; `make subsys-faults` at 4d34505 |
-| CI within about twenty minutes | met | 412 s from a clean clone, no HOME, 34 of 34 checks | CI dry run of 4e7f7f3 |
+| CI within about twenty minutes | met | 357 s from a clean clone, no HOME, 34 of 34 checks | CI dry run of cd966c6 |
 
 ## Layout
 
